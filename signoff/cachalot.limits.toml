@@ -83,6 +83,14 @@ load_ff = 10000                  # 10 pF board load in every mode
 figure = "bench_arcs_per_cycle"  # printed by the +test=workload run alone
 min    = 1.0
 
+# Outline at RTL freeze: 52% utilization at global placement gives a square
+# core of 2,147.04 um and, with the pad ring, a die of 2,993.76 um square.
+# The bounds hold that outline and exclude the next 30.24 um step either way.
+[[goal]]
+figure = "die_area_um2"
+min    = 8900000.0
+max    = 9000000.0
+
 # ----------------------------------------------------------------------------
 # Power
 # ----------------------------------------------------------------------------
