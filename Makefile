@@ -21,7 +21,7 @@ BENCH_FILES := $(shell $(PYTHON) -c 'import json;print(" ".join(json.load(open("
 SYNTH_DIR := $(BUILD)/synth
 FLOW_DIR  := $(BUILD)/flow
 
-.PHONY: all help test bench mutants coverage model-test cases synth equiv early signoff handoff clean FORCE
+.PHONY: all help test bench mutants coverage model-test cases synth equiv early signoff handoff pinout clean FORCE
 
 all: place
 
@@ -35,6 +35,8 @@ help:
 	@echo "make equiv      equivalence of the placed netlist with the RTL"
 	@echo "make early      signoff --early on the placed DEF"
 	@echo "make signoff    the whole sign-off run"
+	@echo "make handoff    the hand-off views of the final layout, in build/handoff"
+	@echo "make pinout     the pad table of doc/integration.rst, from the final DEF"
 
 # ----------------------------------------------------------------------------
 # Content stamps: a stage reruns when the content of its inputs changes
@@ -122,17 +124,40 @@ $(FLOW_DIR)/6_final_db.odb: $(FLOW_DIR)/6_final.odb flow/export_db.tcl
 # ----------------------------------------------------------------------------
 # Hand-off views: GDS, LEF, Liberty, netlist, SPEF, SDC
 # ----------------------------------------------------------------------------
-HANDOFF_DIR := $(BUILD)/handoff
+HANDOFF_DIR     := $(BUILD)/handoff
+HANDOFF_CORNERS := slow typ fast
+HANDOFF_SDC     := $(filter-out $(FLOW_SDC),$(wildcard constraints/*.sdc))
+HANDOFF_INPUTS  := $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.def $(FLOW_DIR)/6_final_db.odb \
+                   $(FLOW_DIR)/$(GDS_TOP).gds
+HANDOFF_RUN      = HANDOFF_DIR=$(abspath $(HANDOFF_DIR)) FLOW_BUILD_DIR=$(abspath $(FLOW_DIR))
 
-handoff: gds
-	@mkdir -p $(HANDOFF_DIR)
-	cp $(FLOW_DIR)/$(GDS_TOP).gds $(FLOW_DIR)/6_final.v $(FLOW_DIR)/6_final.spef $(HANDOFF_DIR)/
-	cp constraints/*.sdc $(HANDOFF_DIR)/
-	for corner in slow fast; do \
-	  HANDOFF_CORNER=$$corner HANDOFF_DIR=$(abspath $(HANDOFF_DIR)) FLOW_BUILD_DIR=$(abspath $(FLOW_DIR)) \
-	    $(PNR_CMD) -no_splash -log $(HANDOFF_DIR)/views_$$corner.log flow/handoff.tcl > /dev/null || exit 1; \
+# The views are read from the final layout as it stands, which this target
+# never rebuilds, so it names no layout stage as a prerequisite. The database
+# that the sign-off reads must be newer than the final DEF it is made from.
+handoff:
+	@for file in $(HANDOFF_INPUTS); do \
+	  test -f $$file || { echo "handoff: $$file is missing"; exit 1; }; \
 	done
-	@ls $(HANDOFF_DIR)
+	@test $(FLOW_DIR)/6_final_db.odb -nt $(FLOW_DIR)/6_final.def || \
+	  { echo "handoff: $(FLOW_DIR)/6_final_db.odb is older than the final DEF"; exit 1; }
+	@! grep -n set_driving_cell $(HANDOFF_SDC) || \
+	  { echo "handoff: the timing views need constraints without set_driving_cell"; exit 1; }
+	rm -rf $(HANDOFF_DIR)
+	mkdir -p $(HANDOFF_DIR)/sdc
+	cp $(FLOW_DIR)/$(GDS_TOP).gds $(HANDOFF_DIR)/
+	cp $(HANDOFF_SDC) $(HANDOFF_DIR)/sdc/
+	for corner in $(HANDOFF_CORNERS); do \
+	  HANDOFF_CORNER=$$corner $(HANDOFF_RUN) $(OPENROAD) -exit -no_splash -threads 1 flow/handoff_spef.tcl \
+	    > $(HANDOFF_DIR)/spef_$$corner.log 2>&1 || { tail -5 $(HANDOFF_DIR)/spef_$$corner.log; exit 1; }; \
+	  HANDOFF_CORNER=$$corner $(HANDOFF_RUN) $(PNR_CMD) -no_splash -log $(HANDOFF_DIR)/views_$$corner.log \
+	    flow/handoff.tcl > /dev/null || { tail -5 $(HANDOFF_DIR)/views_$$corner.log; exit 1; }; \
+	done
+	@ls -l $(HANDOFF_DIR) $(HANDOFF_DIR)/sdc
+
+# Pad table of the integration notes, from the final DEF
+pinout:
+	@test -f $(FLOW_DIR)/6_final.def || { echo "pinout: $(FLOW_DIR)/6_final.def is missing"; exit 1; }
+	$(PYTHON) flow/pinout.py --def $(FLOW_DIR)/6_final.def --doc $(PINOUT_DOC)
 
 # The project's own checks run even where the sign-off fails, and either
 # failure fails the target.

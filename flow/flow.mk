@@ -91,9 +91,14 @@ $(FLOW_DIR)/layout.png: $(FLOW_STAMPS)/layout_image.sha $(FLOW_DIR)/3_detail_pla
 	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(abspath $(FLOW_DIR))/3_detail_place.def \
 	  IMAGE_FILE=$(abspath $@) $(LAYOUT_VIEWER) -exit -no_splash flow/layout_image.tcl > $(FLOW_DIR)/layout.log
 
-# The check must also be seen to reject broken copies of the layout
+# The check must also be seen to reject broken copies of the layout and of
+# the pinout table. The pinout table is held to the final DEF too, once one
+# exists.
+PINOUT_DOC ?= doc/integration.rst
+
 check-floorplan: $(FLOW_DIR)/3_detail_place.odb
 	$(PYTHON) flow/check_floorplan.py \
 	  --global-place $(FLOW_DIR)/3_global_place.def \
-	  --placed $(FLOW_DIR)/3_detail_place.def
-	FLOW_BUILD_DIR=$(FLOW_DIR) PYTHON=$(PYTHON) tests/check_floorplan_bad.sh
+	  --placed $(FLOW_DIR)/3_detail_place.def \
+	  --pinout $(PINOUT_DOC) $(if $(wildcard $(FLOW_DIR)/6_final.def),--final $(FLOW_DIR)/6_final.def)
+	FLOW_BUILD_DIR=$(FLOW_DIR) PYTHON=$(PYTHON) PINOUT_DOC=$(PINOUT_DOC) tests/check_floorplan_bad.sh
