@@ -914,10 +914,39 @@ Run                 Exercises
                     lattice after it, decoding right after BIST, a second BIST, ring access in
                     test mode
 ``+test=resets``    each reset alone and together at its minimum length, in mid-traffic and
-                    in a line fill, an access in the first cycle after each reset, and reset
-                    edges swept across a transfer between clocks
+                    in a line fill, an access in the first cycle after each reset, reset
+                    edges swept across a transfer between clocks, and a port soft reset
+                    released with ``core_clk`` stopped, after which ``in_ready`` must rise
+                    exactly as sections 8 and 9 allow for each restart phase of the clock
 ==================  ===========================================================================
 
 Every run must pass on the RTL and, from three random start states and from
 all ones, on the synthesized and the final netlists. The assertion of
 section 2.2 on the update latency is active in every run.
+
+The restart of ``core_clk`` in the resets run places a ``port_clk`` edge
+between the second and the third core edge in at least one phase. The core
+side of the FIFOs leaves reset on the second core edge, and the core's ready
+then passes a core register, the two-flop synchronizer and the ``in_ready``
+register. ``in_ready`` may therefore first be high three port edges after the
+first port edge that follows the third core edge, which shows a release one
+core edge early. The run fails if no phase covers that window.
+
+Lookups during the clear pass
+-----------------------------
+
+One change of the mutation check cannot be shown at the pins: the arc
+fetcher issuing state-cache lookups while the clear pass runs. A lookup then
+needs a token in the fetcher's queue that has not been looked up, with no
+state miss pending. After a core reset the queue is empty, and no token is
+taken until the clear ends. A BIST start is accepted only while ``BUSY`` is 0,
+when every scan has drained through the arc fetcher. The one way in is a frame
+whose last score word reaches the core in the cycle in which the start
+executes. That frame is popped and scanned while March C- owns the macros.
+Because no request leaves the chip and no fill word enters it from the start of
+BIST until the invalidation ends, the fetcher stops at its first miss. The
+pending miss holds the lookups through the clear pass, or every queued token
+has already been looked up. A sweep of that race over the ring clock phase,
+with probes inside the core, hit it three times. At each clear pass the queue
+was either caught up or held by a state miss, and the pins and ten registers
+read after the invalidation were the same with and without the change.

@@ -310,120 +310,92 @@ def case_workload(hist_bins, root):
 
 
 # ----------------------------------------------------------------------------
-# virus: open beam, collisions, refills while hitting, frames back to back
+# virus: every macro busy through one emitting pass
 # ----------------------------------------------------------------------------
-# Every state has an arc to every state, and the arcs into one state carry
-# labels whose scores rise with that state's slot. Tokens are scanned in slot
-# order, so from the second frame on every arc improves the token it reaches.
+# Each source state has one emitting arc, so the scan of the current table,
+# the lookup and insert in the next table and the score-buffer read all run
+# in every cycle of an emitting pass. The arcs lie in scan order. The first
+# and the last token of a pass read lines 0 and 32, which share a cache line,
+# so each pass starts and ends on a miss that the pins show. Line 0 refills
+# into bank 0 while the tokens after it read bank 1. Four partner states hash
+# onto the slot before a free one and collide in every pass.
 
-VIRUS_HOMES = 54
-VIRUS_FRAMES = 4
-VIRUS_STEP = 384
-VIRUS_JITTER = 96
-VIRUS_POOL = 16
+VIRUS_HOMES = (100, 200, 300, 400)
+VIRUS_SEEDS = (509, 510)
+VIRUS_START = 511
+VIRUS_SPREAD = 4000
 
 
 def case_virus(hist_bins, root):
-    case = Case("virus", "virus: open beam, 56 states with an arc to every state, two of them one probe past "
-                "a shared hash index, lines 0 and 32 refilled in every pass while other lines hit, every "
-                "arc improving its token from the second frame on, four frames each loaded while the one "
-                "before it decodes", 31, hist_bins, root)
+    case = Case("virus", "virus: 509 states of one emitting arc in scan order, all SRAMs busy through "
+                "each emitting pass, four pairs colliding in every pass, lines 0 and 32 refilled in every "
+                "pass, line 0 while bank 1 hits, frame 2 loaded while frame 1 decodes", 31, hist_bins, root)
     rng = case.rng
 
-    # states in slot order, each partner one slot past the state it collides with
-    homes = [8 + 8 * k for k in range(VIRUS_HOMES)]
-    partners = {homes[k]: 1 << 9 | (homes[k] ^ 1) for k in (12, 38)}
+    # tokens in slot order, each partner in the free slot after its home
+    partners = {home: 1 << 9 | (home + 1) for home in VIRUS_HOMES}
     sources = []
-    for home in homes:
-        sources.append(home)
-        if home in partners:
-            sources.append(partners[home])
-    sinks = [8 * k + 5 for k in (5, 21, 33, 47)]
-    start = 511
-    assert all(hash_index(partner) == home for home, partner in partners.items())
-    assert len({s % 512 for s in sources + sinks + [start]}) == len(sources) + len(sinks) + 1
+    for key in range(VIRUS_SEEDS[0]):
+        if key - 1 in partners:
+            sources.append(partners[key - 1])
+        else:
+            sources.append(key)
     rank = {state: k for k, state in enumerate(sources)}
-
-    # one label pool for each destination
-    labels = list(range(SENONES))
-    rng.shuffle(labels)
-    pools = {state: labels[VIRUS_POOL * k:VIRUS_POOL * (k + 1)] for k, state in enumerate(sources)}
-
-    def arc_to(dest):
-        return emit(rng.randint(0, 1), rng.choice(pools[dest]), dest)
+    assert all(hash_index(partner) == home for home, partner in partners.items())
+    assert len({s % 512 for s in sources + list(VIRUS_SEEDS) + [VIRUS_START]}) == len(sources) + 3
 
     # A partner reached before its home state would take the home slot.
-    def block(word):
-        order = sources[:]
-        rng.shuffle(order)
-        for home, partner in partners.items():
-            a, b = order.index(home), order.index(partner)
-            if b < a:
-                order[a], order[b] = partner, home
-        arcs = [arc_to(dest) for dest in order]
-        if word:
-            arcs.insert(rng.randint(0, len(arcs)), eps(0, word, sinks[word - 1]))
-        return arcs
+    order = sources[:]
+    rng.shuffle(order)
+    dest = dict(zip(sources, order))
+    source_of = {d: s for s, d in dest.items()}
+    for home, partner in partners.items():
+        a, b = source_of[home], source_of[partner]
+        if rank[b] < rank[a]:
+            dest[a], dest[b] = partner, home
+    labels = {state: rng.randrange(SENONES) for state in sources}
 
-    # Lines 0 and 32 share a cache line. A short state at the start of each
-    # misses in every pass, and the states after it hit while the line fills.
-    first_short, second_short = sources[2], sources[29]
-    case.state(first_short, [arc_to(rng.choice(sources)) for _ in range(2)], at=0)
-    case.state(second_short, [arc_to(rng.choice(sources)) for _ in range(2)], at=32 * 64)
-    others = [s for s in sources if s not in (first_short, second_short)]
-    pairs = [others[k:k + 2] for k in range(0, len(others), 2)]
-    early = next(pair for pair in pairs if rank[pair[0]] >= rank[first_short] + 6)
-    late = next(pair for pair in pairs if rank[pair[0]] >= rank[second_short] + 15)
-    lines = list(range(1, 32))
-    rng.shuffle(lines)
-    for k, pair in enumerate(pairs):
-        word = k // 7 + 1 if k % 7 == 3 else 0
-        arcs = block(word)
-        if pair is early:
-            address = 2
-        elif pair is late:
-            address = 32 * 64 + 2
-        else:
-            address = lines.pop() * 64 + rng.randint(0, 64 - len(arcs))
-        case.state(pair[0], arcs, at=address)
-        case.alias(pair[1], address, len(arcs))
-    for sink in sinks:
-        case.state(sink, [])
-    case.state(start, [eps(0, 0, s) for s in sources], at=40 * 64)
+    # arc addresses by scan rank: line 0, bank 1 lines, bank 0 lines, line 32
+    bank1 = [64 * line + k for line in (1, 3, 5, 7) for k in range(64)]
+    bank0 = [64 * line + k for line in (2, 4, 6, 8) for k in range(64)]
+    places = ([0] + bank1 + bank0)[:len(sources) - 1] + [32 * 64]
+    for state in sources:
+        case.state(state, [emit(rng.randint(0, 1), labels[state], dest[state])], at=places[rank[state]])
 
+    # START reaches every source through two seeds, in slot order
+    half = (len(sources) + 1) // 2
+    case.state(VIRUS_SEEDS[0], [eps(0, 0, s) for s in sources[:half]], at=16 * 64)
+    case.state(VIRUS_SEEDS[1], [eps(0, 0, s) for s in sources[half:]], at=20 * 64)
+    case.state(VIRUS_START, [eps(0, 0, s) for s in VIRUS_SEEDS], at=24 * 64)
+
+    # Arc labels score within a narrow range, so no token leaves the beam.
     def frame_scores():
         scores = [rng.randint(-32768, 32767) for _ in range(SENONES)]
-        base = -11000 + rng.randint(-2000, 2000)
-        for state in sources:
-            for label in pools[state]:
-                scores[label] = base + VIRUS_STEP * rank[state] + rng.randint(0, VIRUS_JITTER)
+        for label in labels.values():
+            scores[label] = -rng.randint(0, VIRUS_SPREAD)
         return scores
 
-    # Gaps above twice the spread of the arcs into one state keep every write an improvement.
-    def rising():
-        table = case.decoder.tables[case.decoder.current]
-        score = {token.key: token.score for token in table.tokens()}
-        gaps = [score[b] - score[a] for a, b in zip(sources, sources[1:])]
-        return min(gaps) > 2 * (VIRUS_JITTER - WEIGHTS[1])
-
+    # Frame 1 starts on its last score word and decodes while frame 2 loads.
+    # END, not a frame wait, follows them, because a FRAME_DONE clear that
+    # lands after the next frame's end would hide that end.
     case.begin()
     case.write("BEAM", 0xFFFF)
     case.weights()
-    case.start(start)
+    case.start(VIRUS_START)
     case.frame(frame_scores())
-    assert rising()
-    for t in range(1, VIRUS_FRAMES):
-        case.frame(frame_scores())
-        assert rising()
-        case.wait_frame(t)
+    case.wait_frame(1)
+    case.frame(frame_scores())
+    case.frame(frame_scores())
     case.end()
     case.wait_utterance()
     case.frame_checks(("BEST", "LAT_INDEX", "ARCS"))
 
-    for stats in case.decoder.passes[1:]:
-        assert stats.probes > 0 and stats.line_misses >= 4 and stats.beam_drops == 0
     for stats in case.decoder.passes[2:]:
-        assert stats.state_misses == 0
+        assert stats.emit_arcs == len(sources) and stats.probes == len(partners)
+        assert stats.beam_drops == 0 and stats.pruned == 0 and stats.state_misses == 0
+        assert stats.line_misses == 4
+    table = case.decoder.tables[case.decoder.current]
+    assert [token.key for token in table.tokens()] == sources
     return case.finish()
 
 

@@ -152,8 +152,10 @@ reason = "scan flops and the eight chains are added in the layout; the functiona
 # ----------------------------------------------------------------------------
 # Power window
 # ----------------------------------------------------------------------------
-# The virus run prints the edges of its back-to-back decoding, so that the
-# power and IR checks see the decoder busy rather than waiting for scores.
+# The virus run prints the edges of one emitting pass, about 500 core cycles
+# in which both token tables and the score buffer being read are accessed in
+# every cycle. The copy and epsilon passes of each frame read no score and
+# leave one table idle, so a longer window would average them in.
 
 [power]
 from_ns = "virus_busy_from_ns"

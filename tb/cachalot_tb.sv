@@ -69,7 +69,9 @@ module cachalot_tb;
   localparam real TEST_PERIOD   = 50.0;
   localparam real TEST_DRIVE    = 5.0;      // within the 2 ns to 10 ns input window of scan
   localparam real READY_TIMEOUT = 40000.0;
-  localparam real PRELOAD_NS    = 1000.0;   // above the score FIFO crossing and the irq synchronizer
+  localparam real VIRUS_LOAD_NS = 1000.0;   // a pass starts within this of its last score word
+  localparam real VIRUS_FROM_NS = 150.0;    // missing row on the bus to the first lookup, about 100 ns
+  localparam real VIRUS_TO_NS   = 200.0;    // last scan read to the next request at the pins, about 160 ns
 
   localparam int GUARD_NONE       = 0;
   localparam int GUARD_SOFT_SET   = 1;
@@ -155,7 +157,6 @@ module cachalot_tb;
   logic        ring_dout_s    = 1'b0;
   logic        irq_s          = 1'b0;
   longint      irq_rise_cycle = 0;
-  real         irq_rise_time  = 0.0;
   bit          irq_seen       = 1'b0;
 
   // Reset guards
@@ -181,6 +182,7 @@ module cachalot_tb;
   int          line_words_taken  = 0;
   int          last_request_kind = 0;
   real         line_request_time[$];
+  real         arc_word_time[$];
 
   // Inbound bus
   bus_word_t   script_words[$];
@@ -231,9 +233,6 @@ module cachalot_tb;
   bit          sample_valid [0:65535];
   int          model_matches = 0;
   int          probes_done   = 0;
-  real         frame_end_time [0:65535];
-  bit          frame_end_valid [0:65535];
-  real         done_clear_time = 0.0;
 
   // Script player
   bit          player_abort      = 1'b0;
@@ -351,7 +350,6 @@ module cachalot_tb;
     ring_dout_s = ring_dout;
     if (irq === 1'b1 && irq_s !== 1'b1) begin
       irq_rise_cycle = core_cycles;
-      irq_rise_time  = $realtime;
     end
     if (irq === 1'b1) begin
       irq_seen = 1'b1;
@@ -767,7 +765,6 @@ module cachalot_tb;
     logic [31:0] status;
     logic [31:0] frame_count;
     longint      rise;
-    real         rise_time;
     bit          irq_was_seen;
     longint      limit;
     if (frames_seen >= count) begin
@@ -784,7 +781,6 @@ module cachalot_tb;
       irq_was_seen = irq_seen;
       rise         = irq_rise_cycle;
       ring_read2(REG_STATUS, REG_FRAME_COUNT, status, frame_count);
-      rise_time = irq_rise_time;
       if (player_abort) begin
         return;
       end
@@ -793,9 +789,7 @@ module cachalot_tb;
         if (irq_enable[0] && !irq_was_seen && irq_s !== 1'b1) begin
           fail("FRAME_DONE set but irq never rose");
         end
-        note_frame_end(int'(frame_count), rise_time);
         ring_write(REG_STATUS, 32'h1 << ST_FRAME_DONE);
-        done_clear_time = ring_exec_time;
         irq_seen = 1'b0;
         if (int'(frame_count) > frames_seen) begin
           frames_seen = int'(frame_count);
@@ -818,7 +812,6 @@ module cachalot_tb;
   task automatic wait_utterance_done(input int count);
     logic [31:0] status;
     logic [31:0] frame_count;
-    real         rise_time;
     bit          irq_was_seen;
     longint      limit;
     irq_seen = 1'b0;
@@ -831,7 +824,6 @@ module cachalot_tb;
       wait_irq_or_poll(200);
       irq_was_seen = irq_seen;
       ring_read2(REG_STATUS, REG_FRAME_COUNT, status, frame_count);
-      rise_time = irq_rise_time;
       if (player_abort) begin
         return;
       end
@@ -840,7 +832,6 @@ module cachalot_tb;
         if (irq_enable[1] && !irq_was_seen && irq_s !== 1'b1) begin
           fail("UTT_DONE set but irq never rose");
         end
-        note_frame_end(int'(frame_count), rise_time);
         ring_write(REG_STATUS, 32'h1 << ST_UTT_DONE);
         expect_equal("FRAME_COUNT at UTT_DONE", {32'h0, frame_count}, count);
         if (int'(frame_count) > frames_seen) begin
@@ -854,67 +845,75 @@ module cachalot_tb;
   // ==========================================================================
   // Power virus window
   // ==========================================================================
-  // A frame's end as seen from the pins is the irq edge that reported it, the
-  // last one before the status read. It counts only when it came after the
-  // last FRAME_DONE clear and exactly one frame ended since the last read.
-  function automatic void note_frame_end(input int count, input real rise_time);
-    if (virus_mode && count == frames_seen + 1 && count > 0 && rise_time > done_clear_time) begin
-      frame_end_time[count - 1]  = rise_time;
-      frame_end_valid[count - 1] = 1'b1;
+  // The window is the emitting pass of the frame before the last, which
+  // starts on its last score word and runs while the last frame loads. Its
+  // first token misses on a line that refills while the tokens after it hit,
+  // and its last token misses again, so both ends show at the pins.
+  always @(posedge port_clk) begin
+    if (virus_mode && in_valid === 1'b1 && in_ready_s === 1'b1 && bus_is_fill && in_tag == TAG_ARC) begin
+      arc_word_time.push_back($realtime);
     end
-  endfunction
+  end
 
-  // The busy stretch starts when frame 0 ends with frame 1 already loaded, and
-  // ends with the last frame. START hides the start of frame 0 from the pins.
-  // Each later frame must be loaded before the frame ahead of it ends, so the
-  // decoder never waits for scores inside the stretch.
   task automatic report_virus_window();
     logic [31:0] collision_stalls;
     logic [31:0] miss_stalls;
+    int          frame;
+    int          first;
+    int          words;
+    real         row_ns;
+    real         refilled_ns;
     real         from_ns;
     real         to_ns;
-    real         slack_ns;
-    int          last;
-    int          refills;
-    last = frames_seen - 1;
+    frame = frames_seen - 2;
     checks++;
-    if (last < 2) begin
-      fail($sformatf("virus: %0d frames decoded, too few for a busy stretch", frames_seen));
+    if (frame < 1) begin
+      fail($sformatf("virus: %0d frames decoded, too few for a window", frames_seen));
       return;
     end
-    for (int k = 0; k <= last; k++) begin
-      checks++;
-      if (!frame_end_valid[k]) begin
-        fail($sformatf("virus: no irq edge of its own reported the end of frame %0d", k));
-        return;
-      end
-    end
-    slack_ns = frame_end_time[1] - frame_loaded_time[2];
-    for (int k = 2; k <= last; k++) begin
-      if (frame_end_time[k - 1] - frame_loaded_time[k] < slack_ns) begin
-        slack_ns = frame_end_time[k - 1] - frame_loaded_time[k];
-      end
-      checks++;
-      if (frame_loaded_time[k] > frame_end_time[k - 1] - PRELOAD_NS) begin
-        fail($sformatf("virus: frame %0d loaded at %0.1f ns, too late for the end of frame %0d at %0.1f ns", k,
-                       frame_loaded_time[k], k - 1, frame_end_time[k - 1]));
-      end
-    end
-    from_ns = frame_end_time[0];
-    if (frame_loaded_time[1] + PRELOAD_NS > from_ns) begin
-      from_ns = frame_loaded_time[1] + PRELOAD_NS;
-    end
-    to_ns = frame_end_time[last];
 
-    refills = 0;
+    // the two line requests of the pass
+    first = -1;
     foreach (line_request_time[i]) begin
-      if (line_request_time[i] > from_ns && line_request_time[i] < to_ns) begin
-        refills++;
+      if (first < 0 && line_request_time[i] > frame_loaded_time[frame]) begin
+        first = i;
       end
     end
     checks++;
-    if (refills == 0) begin
-      fail("virus: no arc line refilled inside the busy stretch");
+    if (first < 0 || first + 1 >= line_request_time.size()) begin
+      fail($sformatf("virus: no two line requests after frame %0d loaded", frame));
+      return;
+    end
+    checks++;
+    if (line_request_time[first] > frame_loaded_time[frame] + VIRUS_LOAD_NS) begin
+      fail($sformatf("virus: frame %0d loaded at %0.1f ns, its first line request only at %0.1f ns", frame,
+                     frame_loaded_time[frame], line_request_time[first]));
+    end
+
+    // The whole first line lands before the second request, its first row
+    // opening the window and its last inside it.
+    words       = 0;
+    row_ns      = 0.0;
+    refilled_ns = 0.0;
+    foreach (arc_word_time[i]) begin
+      if (arc_word_time[i] > line_request_time[first] && arc_word_time[i] < line_request_time[first + 1]) begin
+        words++;
+        if (words == 2) begin
+          row_ns = arc_word_time[i];
+        end
+        refilled_ns = arc_word_time[i];
+      end
+    end
+    from_ns = row_ns + VIRUS_FROM_NS;
+    to_ns   = line_request_time[first + 1] - VIRUS_TO_NS;
+    checks++;
+    if (words != LINE_WORDS) begin
+      fail($sformatf("virus: %0d words of the refill before the next request, expected %0d", words, LINE_WORDS));
+    end
+    checks++;
+    if (refilled_ns >= to_ns || from_ns >= to_ns) begin
+      fail($sformatf("virus: refill ends at %0.1f ns, outside the window from %0.1f ns to %0.1f ns", refilled_ns,
+                     from_ns, to_ns));
     end
 
     ring_read2(REG_COLL_STALLS, REG_MISS_STALLS, collision_stalls, miss_stalls);
@@ -924,9 +923,8 @@ module cachalot_tb;
       fail("virus: no collision or no miss stall counted");
     end
 
-    $display("virus: frames 1 to %0d back to back from %0.1f ns to %0.1f ns, %0.0f core cycles, %0d line refills",
-             last, from_ns, to_ns, (to_ns - from_ns) / core_period, refills);
-    $display("virus: each frame loaded at least %0.1f ns before the frame ahead of it ended", slack_ns);
+    $display("virus: frame %0d's emitting pass from %0.1f ns to %0.1f ns, %0.0f core cycles, refill done at %0.1f ns",
+             frame, from_ns, to_ns, (to_ns - from_ns) / core_period, refilled_ns);
     $display("FIGURE virus_busy_from_ns %0d", longint'($ceil(from_ns)));
     $display("FIGURE virus_busy_to_ns %0d", longint'($floor(to_ns)));
   endtask
@@ -1857,6 +1855,95 @@ module cachalot_tb;
     marker_check("rst_n over soft resets", 1'b1);
   endtask
 
+  // A port soft reset released while core_clk is stopped. The FIFOs' core
+  // side leaves reset on the second core edge after the grant falls, and the
+  // core's readiness reaches in_ready through a core register, a two-flop
+  // synchronizer and the registered in_ready. in_ready is therefore first seen
+  // high three port edges after the first port edge past the third core edge,
+  // and must be high by four port edges after the second core edge.
+  task automatic episode_port_reset_core_stopped(input real resume_ns, inout bit straddled);
+    string what;
+    real   core_edge[3];
+    real   port_edge[16];
+    int    high_edge;
+    int    after_second;
+    int    after_third;
+    what = $sformatf("port soft reset released with core_clk stopped, resumed %0.1f ns after a port edge",
+                     resume_ns);
+    $display("%t %s", $realtime, what);
+    soft_reset_assert(32'h2);
+    repeat (4) @(posedge port_clk);
+    core_pause = 1'b1;
+    soft_reset_release(32'h2);
+
+    // No core edge, so the FIFOs stay in reset
+    checks++;
+    for (int n = 0; n < 16; n++) begin
+      @(posedge port_clk);
+      if (in_ready_s !== 1'b0) begin
+        fail($sformatf("%s: in_ready %b before core_clk resumed", what, in_ready_s));
+        break;
+      end
+    end
+
+    // Core edges and port edges after the restart
+    @(posedge port_clk);
+    #(resume_ns);
+    core_pause = 1'b0;
+    high_edge  = -1;
+    fork
+      for (int n = 0; n < 3; n++) begin
+        @(posedge core_clk);
+        core_edge[n] = $realtime;
+      end
+      for (int n = 0; n < 16; n++) begin
+        @(posedge port_clk);
+        port_edge[n] = $realtime;
+        if (in_ready_s === 1'b1 && high_edge < 0) begin
+          high_edge = n;
+        end
+      end
+    join
+
+    after_second = 16;
+    after_third  = 16;
+    for (int n = 15; n >= 0; n--) begin
+      if (port_edge[n] > core_edge[1]) begin
+        after_second = n;
+      end
+      if (port_edge[n] > core_edge[2]) begin
+        after_third = n;
+      end
+    end
+    if (after_second < after_third) begin
+      straddled = 1'b1;
+    end
+    $display("%t %s: core edges %0.2f, %0.2f, %0.2f ns after a port edge, in_ready at port edge %0d", $realtime,
+             what, core_edge[0] - port_edge[0] + PORT_PERIOD, core_edge[1] - port_edge[0] + PORT_PERIOD,
+             core_edge[2] - port_edge[0] + PORT_PERIOD, high_edge);
+    checks++;
+    if (high_edge < 0 || high_edge > after_second + 4) begin
+      fail($sformatf("%s: in_ready not high by port edge %0d", what, after_second + 4));
+    end else if (high_edge < after_third + 3) begin
+      fail($sformatf("%s: in_ready high at port edge %0d, before edge %0d", what, high_edge, after_third + 3));
+    end
+  endtask
+
+  // Restarts 4.4 ns apart, one pause step of core_clk or more, cover a port
+  // period, so that some put a port edge between the second and third core
+  // edge, where an early release would show.
+  task automatic port_reset_core_stopped_sweep();
+    bit straddled;
+    straddled = 1'b0;
+    for (int k = 0; k < 5; k++) begin
+      episode_port_reset_core_stopped(0.6 + 4.4 * k, straddled);
+    end
+    checks++;
+    if (!straddled) begin
+      fail("no restart put a port edge between the second and third core edge");
+    end
+  endtask
+
   // --------------------------------------------------------------------------
   // Phase sweeps
   // --------------------------------------------------------------------------
@@ -2047,6 +2134,9 @@ module cachalot_tb;
       sweep_soft_reset(1'b0, 32'h1, j);
       sweep_soft_reset(1'b0, 32'h2, j);
     end
+
+    // Port soft reset released with core_clk stopped
+    port_reset_core_stopped_sweep();
     decode("after the phase sweeps");
   endtask
 
@@ -2154,8 +2244,6 @@ module cachalot_tb;
       sample_cycles[i]      = 32'h0;
       frame_loaded_cycle[i] = 0;
       frame_loaded_time[i]  = 0.0;
-      frame_end_time[i]     = 0.0;
-      frame_end_valid[i]    = 1'b0;
     end
 
     // Run settings
@@ -2188,9 +2276,11 @@ module cachalot_tb;
         workload_mode = 1'b1;
       end
       "virus": begin
-        // The power workload is held to 50,000 core cycles.
+        // The power workload is held to 50,000 core cycles. A one-cycle
+        // memory keeps the state fills of its 512 states within that.
         virus_mode      = 1'b1;
         watchdog_cycles = 50_000;
+        latency         = 1;
       end
       "misses": begin
         latency          = 40;
