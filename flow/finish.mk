@@ -32,7 +32,7 @@ $(FLOW_STAMPS)/eco.sha: flow/eco.tcl $(FINISH_COMMON) FORCE
 $(FLOW_STAMPS)/finish.sha: flow/finish.tcl $(FINISH_COMMON) FORCE
 	$(content_stamp)
 
-$(FLOW_STAMPS)/gds.sha: flow/gds_merge.py flow/metal_fill.py FORCE
+$(FLOW_STAMPS)/gds.sha: flow/gds_merge.py flow/metal_fill.py flow/fill_density.py FORCE
 	$(content_stamp)
 
 # ----------------------------------------------------------------------------
@@ -75,3 +75,6 @@ $(FLOW_DIR)/$(GDS_TOP).gds: $(FLOW_STAMPS)/gds.sha $(FLOW_DIR)/6_final.odb
 	$(LAYOUT_EDITOR) -zz -r flow/metal_fill.py -rd input=$(abspath $(FLOW_DIR))/6_sealed.gds \
 	  -rd output=$(abspath $@) >> $(FLOW_DIR)/6_gds.log 2>&1
 	@grep metal_fill $(FLOW_DIR)/6_gds.log
+	$(LAYOUT_EDITOR) -zz -r flow/fill_density.py -rd input=$(abspath $@) \
+	  -rd output=$(abspath $(FLOW_DIR))/6_fill_density.rpt >> $(FLOW_DIR)/6_gds.log 2>&1
+	@grep -v "^(" $(FLOW_DIR)/6_fill_density.rpt

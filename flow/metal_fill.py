@@ -1,32 +1,64 @@
 # ============================================================================
-# metal_fill.py - Activ, metal and top-metal fill in the top cell
+# metal_fill.py - front-end, metal and top-metal fill
 # ============================================================================
 # Run as: klayout -zz -r flow/metal_fill.py -rd input=GDS -rd output=GDS
 
+import sys
 import time
 
 import pya
 
 FILL_DATATYPE = 22
 EDGE_SEAL = (39, 0)
+SEAL_CLEARANCE = 5.0
 
-# Fill shapes per layer: size of the large and small shapes in um, gap
-# between fill shapes and clearance to the design's own shapes on the layer.
-# Metal1 to Metal4 keep out of macros and pads, whose own metal is dense.
-FILL_LAYERS = [
-    # name        layer  large          small       gap   clearance  over_macros
-    ("Activ",      1,    (3.4, 3.4),    None,       1.6,  1.1,       False),
-    ("Metal1",     8,    (3.5, 3.5),    (1.0, 1.0), 1.5,  1.0,       False),
-    ("Metal2",    10,    (3.5, 3.5),    (1.0, 1.0), 1.5,  1.0,       False),
-    ("Metal3",    30,    (4.0, 4.0),    (1.0, 1.0), 2.0,  1.0,       False),
-    ("Metal4",    50,    (4.0, 4.0),    (1.0, 1.0), 2.0,  1.0,       False),
-    ("Metal5",    67,    (4.0, 4.0),    (1.0, 1.0), 2.0,  1.0,       True),
-    ("TopMetal1", 126,   (5.0, 10.0),   None,       3.05, 3.05,      True),
-    ("TopMetal2", 134,   (5.0, 10.0),   None,       3.05, 3.05,      True),
+BLOCK_PREFIXES = ("RM_IHPSG13", "sg13g2_IOPad", "sg13g2_Corner", "sg13g2_Filler", "bondpad")
+
+# ----------------------------------------------------------------------------
+# Front-end tile
+# ----------------------------------------------------------------------------
+# Activ and GatPoly fill share one 5 um tile, a 3 um Activ square under a
+# 1.2 um GatPoly strip, so that both global densities are met from the band
+# between core and pads, the only front-end space outside the cells. The
+# strip keeps 0.4 um from the squares and never crosses them, so no gate is
+# drawn. Cell outlines are kept 1.2 um away, which holds both fills off the
+# cells' wells, implants and poly.
+FRONT_TILE = 5.0
+ACTIV_SQUARE = (0.0, 0.0, 3.0, 3.0)
+GATPOLY_STRIP = (0.0, 3.4, 5.0, 4.6)
+FRONT_CLEARANCE = 1.2
+
+# ----------------------------------------------------------------------------
+# Metal fill
+# ----------------------------------------------------------------------------
+# Metal1 to Metal5 take the free space itself, kept 0.45 um from the layer's
+# own shapes, opened to the 1 um minimum width and cut by a grid of 1.2 um
+# lanes into pieces of at most 3 or 4 um. Square tiles on a fixed pitch reach only
+# a tenth of the placed rows, whose via landings leave strips a few microns
+# wide between the signal wires; the centre windows of the core then stayed
+# under the 25% window minimum. Metal1 to Metal4 keep out of the macros and
+# pads, whose own metal is dense. The top metals take 5 x 10 um tiles.
+METAL_LANE = 1.2
+METAL_CLEARANCE = 0.45
+METAL_MIN_WIDTH = 1.0
+METAL_MIN_SPACE = 0.6
+
+# Metal2 carries the least routing and takes larger pieces to stay clear of
+# its 35% global minimum.
+METAL_LAYERS = [
+    # name     layer  piece  over_blocks
+    ("Metal1",   8,   3.0,   False),
+    ("Metal2",  10,   4.0,   False),
+    ("Metal3",  30,   3.0,   False),
+    ("Metal4",  50,   3.0,   False),
+    ("Metal5",  67,   3.0,   True),
 ]
 
-# Distance kept from the inner edge of the seal ring
-SEAL_CLEARANCE = 5.0
+TOP_LAYERS = [
+    # name        layer  tile           gap   clearance
+    ("TopMetal1", 126,   (5.0, 10.0),   3.05, 3.05),
+    ("TopMetal2", 134,   (5.0, 10.0),   3.05, 3.05),
+]
 
 layout = pya.Layout()
 layout.read(input)
@@ -48,71 +80,124 @@ def layer_index(layer, datatype):
 seal_ring = pya.Region(top.begin_shapes_rec(layer_index(*EDGE_SEAL))).merged()
 inside = seal_ring.holes()
 if inside.is_empty():
-    raise SystemExit("metal_fill: no seal ring in the layout")
+    print("metal_fill: no seal ring in the layout")
+    sys.exit(1)
 inside = inside.sized(-um(SEAL_CLEARANCE))
 
+# Outlines of every placed cell and block, from the parents of each cell
 outlines = pya.Region()
 block_outlines = pya.Region()
-block_cells = set()
-for instance in top.each_inst():
-    cell = instance.cell
-    if cell.name == "sealring" or cell.name.startswith("VIA_"):
+block_cells = []
+for cell in layout.each_cell():
+    if cell.name == "sealring" or cell.name.startswith("VIA_") or cell.cell_index() == top.cell_index():
         continue
-    outlines.insert(instance.bbox())
-    if cell.name.startswith("RM_IHPSG13") or cell.name.startswith("sg13g2_IOPad") \
-            or cell.name.startswith("sg13g2_Corner") or cell.name.startswith("sg13g2_Filler") \
-            or cell.name.startswith("bondpad"):
-        block_outlines.insert(instance.bbox())
-        block_cells.add(cell.cell_index())
+    is_block = cell.name.startswith(BLOCK_PREFIXES)
+    if is_block:
+        block_cells.append(cell.cell_index())
+    for parent in cell.each_parent_inst():
+        if parent.parent_cell_index() != top.cell_index():
+            continue
+        box = parent.child_inst().bbox()
+        outlines.insert(box)
+        if is_block:
+            block_outlines.insert(box)
 outlines.merge()
 block_outlines.merge()
 
 
 def design_shapes(layer, skip_blocks):
-    """Shapes of one layer over the whole chip, blocks left out if asked."""
     iterator = top.begin_shapes_rec(layer_index(layer, 0))
     if skip_blocks:
-        iterator.unselect_cells(list(block_cells))
+        iterator.unselect_cells(block_cells)
     return pya.Region(iterator)
 
 
-def fill_cell(name, layer, width, height):
-    cell = layout.create_cell(name)
-    cell.shapes(layer_index(layer, FILL_DATATYPE)).insert(pya.Box(0, 0, um(width), um(height)))
-    return cell
+def place_tiles(area, cell, width, height, gap):
+    """Fill area with cell on a pitch of its size plus gap; returns the rest."""
+    half = um(gap / 2.0)
+    footprint = pya.Box(-half, -half, um(width) + half, um(height) + half)
+    # Polygons that take no tile at all come back apart from the rest of
+    # the partly filled ones, and both are open to the next pass.
+    remaining = pya.Region()
+    untouched = pya.Region()
+    top.fill_region(area, cell.cell_index(), footprint, pya.Vector(um(width + gap), 0),
+                    pya.Vector(0, um(height + gap)), inside.bbox().p1, remaining, pya.Vector(), untouched)
+    placed = (area.area() - remaining.area() - untouched.area()) * dbu * dbu
+    return placed, remaining + untouched
 
 
 # ----------------------------------------------------------------------------
-# Fill, large shapes first and small ones in what is left
+# Activ and GatPoly
 # ----------------------------------------------------------------------------
-for name, layer, large, small, gap, clearance, over_macros in FILL_LAYERS:
+started = time.time()
+front = layout.create_cell("fill_ActivGatPoly")
+front.shapes(layer_index(1, FILL_DATATYPE)).insert(pya.Box(*[um(value) for value in ACTIV_SQUARE]))
+front.shapes(layer_index(5, FILL_DATATYPE)).insert(pya.Box(*[um(value) for value in GATPOLY_STRIP]))
+front_area = inside - outlines.sized(um(FRONT_CLEARANCE))
+placed, _ = place_tiles(front_area, front, FRONT_TILE, FRONT_TILE, 0.0)
+print(f"metal_fill: {'ActivGatPoly':<12} tiles over {placed / 1e6:.3f} mm2  in {time.time() - started:5.1f} s")
+
+# ----------------------------------------------------------------------------
+# Metals
+# ----------------------------------------------------------------------------
+def opened(region, width):
+    half = um(width / 2.0)
+    return region.sized(-half).sized(half)
+
+
+def lane_grid(piece):
+    lanes = pya.Region()
+    frame = inside.bbox()
+    pitch = um(piece + METAL_LANE)
+    for offset in range(frame.left, frame.right, pitch):
+        lanes.insert(pya.Box(offset - um(METAL_LANE), frame.bottom, offset, frame.top))
+    for offset in range(frame.bottom, frame.top, pitch):
+        lanes.insert(pya.Box(frame.left, offset - um(METAL_LANE), frame.right, offset))
+    return lanes.merged()
+
+
+for name, layer, piece, over_blocks in METAL_LAYERS:
     started = time.time()
-    # Front-end layers of the design lie only inside cells, so Activ fill
-    # keeps to the space between cell outlines.
-    if name == "Activ":
-        blocked = outlines.sized(um(clearance))
-    else:
-        blocked = design_shapes(layer, not over_macros).sized(um(clearance))
-    if not over_macros and name != "Activ":
-        blocked += block_outlines.sized(um(clearance))
+    # Slanted shapes of the pads keep out by their extents, so that the open
+    # area stays rectilinear and the opening never grows past it.
+    design = design_shapes(layer, not over_blocks)
+    blocked = (design.rectilinear() + design.non_rectilinear().extents()).sized(um(METAL_CLEARANCE))
+    if not over_blocks:
+        blocked += block_outlines.sized(um(METAL_CLEARANCE))
+    allowed = inside - blocked
+    fill = opened(allowed, METAL_MIN_WIDTH) - lane_grid(piece)
 
-    # Each fill shape stands in a footprint of half a gap on every side,
-    # so the area shrinks by the rest of the clearance.
+    # Opening keeps diagonal necks at jogs, and pieces may meet at a corner.
+    # Each is cut out and the rest opened again; pieces still at fault after
+    # three rounds are dropped whole.
+    for attempt in range(5):
+        fill = opened(fill, METAL_MIN_WIDTH)
+        narrow = fill.width_check(um(METAL_MIN_WIDTH)).polygons()
+        crowded = fill.space_check(um(METAL_MIN_SPACE)).polygons()
+        if narrow.is_empty() and crowded.is_empty():
+            break
+        if attempt == 3:
+            fill = fill.not_interacting(narrow + crowded)
+        else:
+            fill = fill - narrow.sized(um(METAL_MIN_WIDTH / 2.0)) - crowded.sized(um(METAL_MIN_SPACE))
+
+    faults = (fill.width_check(um(METAL_MIN_WIDTH)).count(), fill.space_check(um(METAL_MIN_SPACE)).count(),
+              fill.separation_check(design, um(METAL_CLEARANCE) - 1).count())
+    if any(faults):
+        print(f"metal_fill: {name} fill has {faults[0]} narrow parts, {faults[1]} close pairs "
+              f"and {faults[2]} parts close to the design's own shapes")
+        sys.exit(1)
+    top.shapes(layer_index(layer, FILL_DATATYPE)).insert(fill)
+    print(f"metal_fill: {name:<12} {fill.count():>8} pieces over {fill.area() * dbu * dbu / 1e6:.3f} mm2  "
+          f"in {time.time() - started:5.1f} s")
+
+for name, layer, (width, height), gap, clearance in TOP_LAYERS:
+    started = time.time()
+    blocked = design_shapes(layer, False).sized(um(clearance))
     area = (inside - blocked).sized(-um(max(0.0, clearance - gap / 2.0)))
-    placed = 0
-    for size in (large, small):
-        if size is None or area.is_empty():
-            continue
-        width, height = size
-        cell = fill_cell(f"fill_{name}_{width:g}x{height:g}", layer, width, height)
-        half = um(gap / 2.0)
-        footprint = pya.Box(-half, -half, um(width) + half, um(height) + half)
-        remaining = pya.Region()
-        before = top.child_instances()
-        top.fill_region(area, cell.cell_index(), footprint, pya.Vector(um(width + gap), 0),
-                        pya.Vector(0, um(height + gap)), inside.bbox().p1, remaining)
-        placed += top.child_instances() - before
-        area = remaining
-    print(f"metal_fill: {name:<10} {placed:>8} shapes in {time.time() - started:5.1f} s")
+    cell = layout.create_cell(f"fill_{name}_{width:g}x{height:g}")
+    cell.shapes(layer_index(layer, FILL_DATATYPE)).insert(pya.Box(0, 0, um(width), um(height)))
+    placed, _ = place_tiles(area, cell, width, height, gap)
+    print(f"metal_fill: {name:<12} tiles over {placed / 1e6:.3f} mm2  in {time.time() - started:5.1f} s")
 
 layout.write(output)
