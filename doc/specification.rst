@@ -697,11 +697,12 @@ captures the new value in the same cycle, and a good die fails its patterns. The
 1 and ``scan_en`` at 0 and time all paths, crossings included, at the slow and
 fast corners.
 
-Full scan uses eight chains of balanced length, about 650 flops each, with
-scan inputs on ``in_data[7:0]`` and scan outputs on ``req_addr[7:0]``. Flops
+Full scan uses eight chains of balanced length, 1,064 or 1,065 flops each in
+the final layout, with scan inputs on ``in_data[7:0]`` and scan outputs on
+``req_addr[7:0]``. Flops
 are swapped for scan flops after the floorplan and stitched by location after
 global placement. No chain ends on the first stage of a synchronizer. A chain
-load takes about 32.5 us at 20 MHz.
+load takes about 53.3 us at 20 MHz.
 
 Floorplan
 =========
