@@ -9,6 +9,7 @@ PYTHON ?= python3
 BUILD  ?= build
 CONFIG := signoff/cachalot.toml
 SIGNOFF_JOBS ?= 6
+SIGNOFF_FLAGS ?=
 
 export TMPDIR ?= /tmp
 
@@ -163,7 +164,7 @@ pinout:
 # failure fails the target.
 signoff: gds $(FLOW_DIR)/6_final_db.odb
 	status=0; \
-	$(SIGNOFF_EXE) run $(CONFIG) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/cachalot || status=$$?; \
+	$(SIGNOFF_EXE) run $(CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/cachalot || status=$$?; \
 	$(MAKE) own-checks check-floorplan || status=1; \
 	exit $$status
 
