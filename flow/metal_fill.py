@@ -158,20 +158,19 @@ def lane_grid(piece):
 
 for name, layer, piece, over_blocks in METAL_LAYERS:
     started = time.time()
-    # Slanted shapes of the pads keep out by their extents, so that the open
-    # area stays rectilinear and the opening never grows past it.
     design = design_shapes(layer, not over_blocks)
-    blocked = (design.rectilinear() + design.non_rectilinear().extents()).sized(um(METAL_CLEARANCE))
+    blocked = design.sized(um(METAL_CLEARANCE))
     if not over_blocks:
         blocked += block_outlines.sized(um(METAL_CLEARANCE))
     allowed = inside - blocked
     fill = opened(allowed, METAL_MIN_WIDTH) - lane_grid(piece)
 
-    # Opening keeps diagonal necks at jogs, and pieces may meet at a corner.
+    # Opening keeps diagonal necks at jogs, pieces may meet at a corner, and
+    # beside the pad ring's slanted corners it can grow past the clearance.
     # Each is cut out and the rest opened again; pieces still at fault after
     # three rounds are dropped whole.
     for attempt in range(5):
-        fill = opened(fill, METAL_MIN_WIDTH)
+        fill = opened(fill, METAL_MIN_WIDTH) & allowed
         narrow = fill.width_check(um(METAL_MIN_WIDTH)).polygons()
         crowded = fill.space_check(um(METAL_MIN_SPACE)).polygons()
         if narrow.is_empty() and crowded.is_empty():
