@@ -1,0 +1,42 @@
+# ============================================================================
+# gds_image.py - picture of the whole filled GDS
+# ============================================================================
+# Run as: klayout -zz -r flow/gds_image.py -rd input=GDS -rd output=PNG
+
+import pya
+
+PIXELS = 900
+
+# Layers from the bottom up, each drawn over the one before, fill in a
+# lighter tone. The top metals' fill is left out, since it hides the rest.
+LAYERS = [
+    (1,   0x9a9a9a, 0xd0d0d0),  # Activ
+    (8,   0x3a7d44, 0xa8d5ae),  # Metal1
+    (10,  0x2b6cb0, 0xa9c7ea),  # Metal2
+    (30,  0x6b46c1, 0xc9b8ef),  # Metal3
+    (50,  0xb7791f, 0xf0d29c),  # Metal4
+    (67,  0xc53030, 0xf2b3b3),  # Metal5
+    (126, 0x2c7a7b, None),      # TopMetal1
+    (134, 0x553c9a, None),      # TopMetal2
+    (39,  0x000000, None),      # seal ring
+]
+
+view = pya.LayoutView()
+view.load_layout(input, True)
+view.max_hier()
+view.clear_layers()
+view.set_config("background-color", "#ffffff")
+for layer, color, fill_color in LAYERS:
+    for datatype, shade in ((22, fill_color), (0, color)):
+        if shade is None:
+            continue
+        properties = pya.LayerPropertiesNode()
+        properties.source = f"{layer}/{datatype}@1"
+        properties.fill_color = shade
+        properties.frame_color = shade
+        properties.dither_pattern = 0
+        view.insert_layer(view.end_layers(), properties)
+
+view.zoom_fit()
+view.save_image(output, PIXELS, PIXELS)
+print(f"gds_image: wrote {output}")
