@@ -42,6 +42,7 @@ METAL_LANE = 1.2
 METAL_CLEARANCE = 0.45
 METAL_MIN_WIDTH = 1.0
 METAL_MIN_SPACE = 0.6
+GRID_UM = 0.005
 
 # Metal2 carries the least routing and takes larger pieces to stay clear of
 # its 35% global minimum.
@@ -178,13 +179,23 @@ for name, layer, piece, over_blocks in METAL_LAYERS:
         if attempt == 3:
             fill = fill.not_interacting(narrow + crowded)
         else:
-            fill = fill - narrow.sized(um(METAL_MIN_WIDTH / 2.0)) - crowded.sized(um(METAL_MIN_SPACE))
+            cuts = narrow.extents().sized(um(METAL_MIN_WIDTH / 2.0)) + crowded.extents().sized(um(METAL_MIN_SPACE))
+            fill = fill - cuts
+
+    # Clipping at slanted edges leaves vertices off the drawing grid, so the
+    # fill is snapped to it and a piece that the snap brings too close or too
+    # narrow is dropped.
+    fill = fill.snapped(um(GRID_UM), um(GRID_UM))
+    faulty = (fill.width_check(um(METAL_MIN_WIDTH)).polygons() + fill.space_check(um(METAL_MIN_SPACE)).polygons()
+              + fill.separation_check(design, um(METAL_CLEARANCE) - 1).polygons())
+    fill = fill.not_interacting(faulty)
 
     faults = (fill.width_check(um(METAL_MIN_WIDTH)).count(), fill.space_check(um(METAL_MIN_SPACE)).count(),
-              fill.separation_check(design, um(METAL_CLEARANCE) - 1).count())
+              fill.separation_check(design, um(METAL_CLEARANCE) - 1).count(),
+              0 if (fill ^ fill.snapped(um(GRID_UM), um(GRID_UM))).is_empty() else 1)
     if any(faults):
-        print(f"metal_fill: {name} fill has {faults[0]} narrow parts, {faults[1]} close pairs "
-              f"and {faults[2]} parts close to the design's own shapes")
+        print(f"metal_fill: {name} fill has {faults[0]} narrow parts, {faults[1]} close pairs, "
+              f"{faults[2]} parts close to the design's own shapes and {faults[3]} off-grid parts")
         sys.exit(1)
     top.shapes(layer_index(layer, FILL_DATATYPE)).insert(fill)
     print(f"metal_fill: {name:<12} {fill.count():>8} pieces over {fill.area() * dbu * dbu / 1e6:.3f} mm2  "
