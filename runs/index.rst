@@ -7,7 +7,7 @@ and the stage it reached. Slack is in ns at the slow corner unless a corner
 is named; hold is the worst hold slack over both corners. A dash marks a
 figure that the stage does not give. Each run has a record of the same name
 in this folder; ``signoff.csv`` holds the figures that the sign-off's
-``--record`` wrote for its check ``record`` in run signoff-01.
+``--record`` wrote for its check ``record`` in run signoff-02.
 
 .. list-table::
    :header-rows: 1
@@ -75,3 +75,49 @@ in this folder; ``signoff.csv`` holds the figures that the sign-off's
      - 0
      - 8 rules
      - core 4.61 mm2, die 8.96 mm2, 30.6 mW
+   * - fill-01
+     - 8f9db89
+     - density report of the GDS of route-02
+     - -
+     - -
+     - -
+     - -
+     - GatPoly 12.4%, Metal1 34.97%, Metal2 28.8%; 43 windows under 25%
+     - -
+   * - tm2-01
+     - b3b4327
+     - trace of TM2.bR, grid script fixed
+     - -
+     - -
+     - -
+     - -
+     - one stripe cut back
+     - -
+   * - ir-02
+     - b3b4327
+     - power, ir and slack before and after the rail-end straps
+     - +0.301
+     - 0
+     - +0.078
+     - 55
+     - 0 (router)
+     - 79.4 mW; VDD 0.802% to 0.669%, VSS 0.646% to 0.559% in the passage
+   * - fill-02
+     - 7aba6ab
+     - density report of the new fill
+     - -
+     - -
+     - -
+     - -
+     - every density rule met; lowest window 30.2%
+     - -
+   * - signoff-02
+     - 7aba6ab
+     - whole sign-off from a clean checkout, --record: FAIL on drc (fill off
+       the 5 nm grid) only
+     - +0.302
+     - 0
+     - +0.078
+     - 0 (57 tracks over the adjusted capacity)
+     - 2 rules
+     - core 4.61 mm2, die 8.96 mm2, 79.4 mW

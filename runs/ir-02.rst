@@ -6,12 +6,18 @@ ir-02 - rail ends beside macros fed from both sides
 ======
 
 The layout was rebuilt with ``make gds`` twice from the same synthesis, once
-as the flow stood and once with the straps of section 3 added to the power
-grid, and the sign-off's ``power``, ``ir`` and ``slack`` checks ran on each.
-The activity is the gate-level power-virus run on the final netlist, now over
-its window of 262.5 to 266.8 us, so the power is 79.4 mW in both runs against
-the 30.6 mW of ``ir-01``. The maps of each rail are drawn by
-``flow/ir_map.py`` from the sign-off's voltage files.
+as the flow stood at commit a683d29 with the stripe cut of ``tm2-01`` added
+("before"), and once with the straps of section 3 added to the power grid
+("after", as committed in b3b4327), and the sign-off's ``power``, ``ir`` and
+``slack`` checks ran on each. The activity is the gate-level power-virus run
+on the final netlist, now over its window of 262.5 to 266.8 us, so the power
+is 79.4 mW in both runs against the 30.6 mW of ``ir-01``. The whole sign-off
+``signoff-02`` (clean checkout at 7aba6ab, with the new fill) read the same
+worst drops as the "after" run, 8.54 mV on VDD and 6.92 mV on VSS. The maps
+of each rail, ``doc/images/ir_vdd_before.png`` and ``ir_vss_before.png``
+(before) and ``doc/images/ir_vdd.png`` and ``ir_vss.png`` (``signoff-02``),
+are drawn by ``flow/ir_map.py`` from the sign-off's voltage files on a
+common scale of 0 to 10 mV.
 
 2. Cause
 ========
@@ -107,10 +113,10 @@ kept.
 5. Not checked here
 ===================
 
-The sign-off's routing, grid and antenna checks passed on the new layout.
-Its DRC found only fill coverage below 25% in some 800 um windows on Metal2
-(4), Metal3 (2) and Metal4 (1), which are already open from ``signoff-01``,
-and nothing on the new straps and stacks. LVS did not run. At 1.25 times the
+The sign-off's routing, grid and antenna checks passed on the "after" layout,
+and its DRC found nothing on the new straps and stacks. On that layout the
+old fill still left some windows below 25%, which ``fill-02`` closed. LVS
+passed in ``signoff-02``. At 1.25 times the
 measured power the worst drop would be 10.7 mV (0.89%), inside the
 specification's 2%. The mesh, ring and pads now set the worst drop: scaled to
 the 104 mA that the grid was sized for, their 8.15 mV becomes 12.8 mV against
