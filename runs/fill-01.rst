@@ -1,6 +1,6 @@
-====================================================
+=====================================================
 fill-01 - density misses of the first fill, by window
-====================================================
+=====================================================
 
 1. Run
 ======

@@ -1,6 +1,6 @@
-==========================================
+============================================
 fill-02 - fill of the free metal and GatPoly
-==========================================
+============================================
 
 1. Run
 ======

@@ -121,3 +121,13 @@ in this folder; ``signoff.csv`` holds the figures that the sign-off's
      - 0 (57 tracks over the adjusted capacity)
      - 2 rules
      - core 4.61 mm2, die 8.96 mm2, 79.4 mW
+   * - release-1.0
+     - ebeeffa
+     - release run (--release) after make signoff from a clean checkout:
+       SIGNOFF PASS
+     - +0.301
+     - 0
+     - +0.078
+     - 0 (57 tracks over the adjusted capacity)
+     - 0
+     - core 4.61 mm2, die 8.96 mm2, 79.4 mW

@@ -1,6 +1,6 @@
-==================================================
+=================================================
 signoff-02 - whole sign-off from a clean checkout
-==================================================
+=================================================
 
 1. Run
 ======
