@@ -5,7 +5,7 @@ release-1.0 - the first release
 1. Run
 ======
 
-Release 1.0 is commit ``ebeeffa``, tagged ``v1.0``. It was built in a fresh
+Release 1.0 is commit ``ebeeffa``. It was built in a fresh
 clone whose build folder had been empty for run ``signoff-02`` at the same
 sources but the fill's grid snap, so the release rebuilt only the GDS stage.
 The commands and their times were as follows.
