@@ -27,7 +27,7 @@ FLOW_DIR  := $(BUILD)/flow
 all: place
 
 help:
-	@echo "make test       the CI test: function checks, flow to placement, equivalence, early sign-off, floorplan check"
+	@echo "make test       the CI test: function checks of 1.0 and of the ECO, flow to placement, equivalence, early sign-off, floorplan check"
 	@echo "make bench      signoff's function checks (lock, design, bench)"
 	@echo "make mutants    the function checks and the mutants"
 	@echo "make synth      synthesis of cachalot_chip"
@@ -35,7 +35,10 @@ help:
 	@echo "make flow-checks constraints, macros and supplies of the placed design"
 	@echo "make equiv      equivalence of the placed netlist with the RTL"
 	@echo "make early      signoff --early on the placed DEF"
-	@echo "make signoff    the whole sign-off run"
+	@echo "make signoff    the whole sign-off runs of release 1.0 and of the release 1.1 ECO"
+	@echo "make eco-layout the release 1.1 ECO on the release 1.0 layout"
+	@echo "make eco-gds    the GDS of the ECO layout"
+	@echo "make eco-mutants the ECO's function checks and mutants"
 	@echo "make handoff    the hand-off views of the final layout, in build/handoff"
 	@echo "make pinout     the pad table of doc/integration.rst, from the final DEF"
 
@@ -95,6 +98,7 @@ $(SYNTH_DIR)/cachalot_chip.v: $(BUILD)/stamps/rtl.sha $(BUILD)/stamps/sdc.sha $(
 include flow/flow.mk
 include flow/finish.mk
 include flow/own_checks.mk
+include flow/eco.mk
 
 # ----------------------------------------------------------------------------
 # Equivalence and early sign-off of the placed design
@@ -111,7 +115,7 @@ early: $(FLOW_DIR)/3_detail_place.odb
 # ----------------------------------------------------------------------------
 # CI
 # ----------------------------------------------------------------------------
-test: model-test mutants coverage place flow-checks equiv early check-floorplan
+test: model-test mutants coverage eco-mutants eco-coverage place flow-checks equiv early check-floorplan
 
 # ----------------------------------------------------------------------------
 # Whole sign-off, from the layout to GDS
@@ -162,10 +166,22 @@ pinout:
 
 # The project's own checks run even where the sign-off fails, and either
 # failure fails the target.
-signoff: gds $(FLOW_DIR)/6_final_db.odb
+# Release 1.0 and the release 1.1 ECO are signed off side by side, each in
+# its own folder, and the log of each run is kept beside that folder.
+signoff: gds $(FLOW_DIR)/6_final_db.odb eco-gds
+	@mkdir -p $(BUILD)/signoff
 	status=0; \
-	$(SIGNOFF_EXE) run $(CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/cachalot || status=$$?; \
+	$(SIGNOFF_EXE) run $(CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/cachalot \
+	  > $(BUILD)/signoff/cachalot.log 2>&1 & first=$$!; \
+	$(SIGNOFF_EXE) run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/cachalot_eco1 \
+	  > $(BUILD)/signoff/cachalot_eco1.log 2>&1 & second=$$!; \
+	wait $$first || status=1; \
+	wait $$second || status=1; \
+	for name in cachalot cachalot_eco1; do \
+	  grep -E "^(FAIL|OPEN)|SIGNOFF" $(BUILD)/signoff/$$name.log | sed "s/^/$$name: /"; \
+	done; \
 	$(MAKE) own-checks check-floorplan || status=1; \
+	$(MAKE) eco-own-checks eco-check-floorplan || status=1; \
 	exit $$status
 
 clean:

@@ -501,6 +501,11 @@ in the following table, or the order is stated to be free.
        after the final record.
    * - A BIST start while ``BUSY`` or ``BIST_BUSY`` is 1
      - Ignored.
+   * - A frame completed, or a START or END taken by the core, in the cycle
+       in which a BIST start is accepted or the next one
+     - Dropped with the invalidation. ``FRAME_COUNT`` does not change, no
+       request, record or ``FRAME_DONE`` follows, and a START is needed after
+       BIST. Release 1.0 decoded such a frame after BIST.
    * - Bus words during BIST
      - Not taken, because ``in_ready`` is low until the invalidation ends.
    * - A core soft reset during BIST

@@ -670,6 +670,15 @@ rises. A START is
 needed before decoding resumes. Score words that arrive before the next FRAME
 are discarded as overruns.
 
+The core takes bus words until the cycle after the one in which the start is
+accepted, because ``in_ready`` falls only with BIST itself. A frame whose last
+score word is taken in that window is dropped with the invalidation, and so is
+a START or END taken in it. The sequencer stays idle from the accepted start
+until March C- begins, so no frame is popped and no scan starts while BIST
+owns the macros. In release 1.0 a frame completed in the cycle of the start
+was popped in the next one and decoded after the invalidation without a
+START. Release 1.1 corrects this.
+
 Test modes
 ==========
 
@@ -919,6 +928,11 @@ Run                 Exercises
                     edges swept across a transfer between clocks, and a port soft reset
                     released with ``core_clk`` stopped, after which ``in_ready`` must rise
                     exactly as sections 8 and 9 allow for each restart phase of the clock
+``+test=bistrace``  a host that clears ``FRAME_DONE`` only after the next frame has ended,
+                    then the last score word of a frame stepped by 3.5 ns against a BIST
+                    start until the start is first accepted, which is the cycle of the race,
+                    with no request, record, ``irq`` or ``FRAME_COUNT`` change until the
+                    next START, and the workload utterance after BIST
 ==================  ===========================================================================
 
 Every run must pass on the RTL and, from three random start states and from
@@ -938,16 +952,14 @@ Lookups during the clear pass
 
 One change of the mutation check cannot be shown at the pins: the arc
 fetcher issuing state-cache lookups while the clear pass runs. A lookup then
-needs a token in the fetcher's queue that has not been looked up, with no
-state miss pending. After a core reset the queue is empty, and no token is
-taken until the clear ends. A BIST start is accepted only while ``BUSY`` is 0,
-when every scan has drained through the arc fetcher. The one way in is a frame
-whose last score word reaches the core in the cycle in which the start
-executes. That frame is popped and scanned while March C- owns the macros.
-Because no request leaves the chip and no fill word enters it from the start of
-BIST until the invalidation ends, the fetcher stops at its first miss. The
-pending miss holds the lookups through the clear pass, or every queued token
-has already been looked up. A sweep of that race over the ring clock phase,
-with probes inside the core, hit it three times. At each clear pass the queue
-was either caught up or held by a state miss, and the pins and ten registers
-read after the invalidation were the same with and without the change.
+needs a token in the fetcher's queue that has not been looked up. After a
+core reset the queue is empty, and no token is taken until the clear ends. A
+BIST start is accepted only while ``BUSY`` is 0, when every scan has drained
+through the arc fetcher, and the sequencer then stays idle until the
+invalidation has ended. So the queue is empty in every clear pass, and the
+change alters no state that an output depends on.
+
+In release 1.0 the BIST-start race was a way in. A frame completed in the
+cycle of the start was popped and scanned while March C- owned the macros,
+and tokens could reach the fetcher before the clear pass. The race run of
+release 1.1 hits that cycle on the 1.0 RTL, and the correction closes it.
