@@ -99,6 +99,7 @@ include flow/flow.mk
 include flow/finish.mk
 include flow/own_checks.mk
 include flow/eco.mk
+include flow/eco_layout.mk
 
 # ----------------------------------------------------------------------------
 # Equivalence and early sign-off of the placed design

@@ -10,7 +10,7 @@ ECO_CONFIG     := signoff/cachalot_eco1.toml
 ECO_PATCHES    := eco/rtl.patch $(wildcard eco/bench.patch)
 ECO_BENCH_SRC  := $(BENCH_FILES)
 
-.PHONY: eco-src eco-synth eco-layout eco-gds eco-bench eco-mutants eco-coverage eco-signoff
+.PHONY: eco-src eco-synth eco-gds eco-bench eco-mutants eco-coverage eco-own-checks eco-check-floorplan eco-extra-drc
 
 eco-src:    $(ECO_SRC)/design.json
 eco-synth:  $(ECO_SYNTH_DIR)/cachalot_chip.v
@@ -101,3 +101,9 @@ eco-check-floorplan: $(ECO_FLOW_DIR)/6_final.odb
 	  --global-place $(FLOW_DIR)/3_global_place.def \
 	  --placed $(FLOW_DIR)/3_detail_place.def \
 	  --pinout $(PINOUT_DOC) --final $(ECO_FLOW_DIR)/6_final.def
+
+# ----------------------------------------------------------------------------
+# The kit's extra DRC rules on the ECO's GDS, in a run of their own
+# ----------------------------------------------------------------------------
+eco-extra-drc: $(ECO_GDS) $(ECO_FLOW_DIR)/6_final_db.odb
+	$(SIGNOFF_EXE) run signoff/cachalot_eco1_extra.toml -j $(SIGNOFF_JOBS) --only drc --out $(BUILD)/signoff/cachalot_eco1_extra
