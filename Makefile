@@ -39,7 +39,7 @@ help:
 	@echo "make eco-layout the release 1.1 ECO on the release 1.0 layout"
 	@echo "make eco-gds    the GDS of the ECO layout"
 	@echo "make eco-mutants the ECO's function checks and mutants"
-	@echo "make handoff    the hand-off views of the final layout, in build/handoff"
+	@echo "make handoff    the hand-off views of the ECO layout, in build/handoff"
 	@echo "make pinout     the pad table of doc/integration.rst, from the final DEF"
 
 # ----------------------------------------------------------------------------
@@ -100,6 +100,7 @@ include flow/finish.mk
 include flow/own_checks.mk
 include flow/eco.mk
 include flow/eco_layout.mk
+include flow/fill_timing.mk
 
 # ----------------------------------------------------------------------------
 # Equivalence and early sign-off of the placed design
@@ -131,26 +132,29 @@ $(FLOW_DIR)/6_final_db.odb: $(FLOW_DIR)/6_final.odb flow/export_db.tcl
 # Hand-off views: GDS, LEF, Liberty, netlist, SPEF, SDC
 # ----------------------------------------------------------------------------
 HANDOFF_DIR     := $(BUILD)/handoff
+HANDOFF_FLOW    ?= $(ECO_FLOW_DIR)
 HANDOFF_CORNERS := slow typ fast
 HANDOFF_SDC     := $(filter-out $(FLOW_SDC),$(wildcard constraints/*.sdc))
-HANDOFF_INPUTS  := $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.def $(FLOW_DIR)/6_final_db.odb \
-                   $(FLOW_DIR)/$(GDS_TOP).gds
-HANDOFF_RUN      = HANDOFF_DIR=$(abspath $(HANDOFF_DIR)) FLOW_BUILD_DIR=$(abspath $(FLOW_DIR))
+HANDOFF_INPUTS  := $(HANDOFF_FLOW)/6_final.odb $(HANDOFF_FLOW)/6_final.def $(HANDOFF_FLOW)/6_final_db.odb \
+                   $(HANDOFF_FLOW)/$(GDS_TOP).gds
+HANDOFF_RUN      = HANDOFF_DIR=$(abspath $(HANDOFF_DIR)) FLOW_BUILD_DIR=$(abspath $(HANDOFF_FLOW))
 
-# The views are read from the final layout as it stands, which this target
-# never rebuilds, so it names no layout stage as a prerequisite. The database
+# The views are those of the release 1.1 ECO layout, and HANDOFF_FLOW =
+# build/flow gives release 1.0's. They are read from the final layout as it
+# stands, which this target never rebuilds, so it names no layout stage as a
+# prerequisite. The database
 # that the sign-off reads must be newer than the final DEF it is made from.
 handoff:
 	@for file in $(HANDOFF_INPUTS); do \
 	  test -f $$file || { echo "handoff: $$file is missing"; exit 1; }; \
 	done
-	@test $(FLOW_DIR)/6_final_db.odb -nt $(FLOW_DIR)/6_final.def || \
-	  { echo "handoff: $(FLOW_DIR)/6_final_db.odb is older than the final DEF"; exit 1; }
+	@test $(HANDOFF_FLOW)/6_final_db.odb -nt $(HANDOFF_FLOW)/6_final.def || \
+	  { echo "handoff: $(HANDOFF_FLOW)/6_final_db.odb is older than the final DEF"; exit 1; }
 	@! grep -n set_driving_cell $(HANDOFF_SDC) || \
 	  { echo "handoff: the timing views need constraints without set_driving_cell"; exit 1; }
 	rm -rf $(HANDOFF_DIR)
 	mkdir -p $(HANDOFF_DIR)/sdc
-	cp $(FLOW_DIR)/$(GDS_TOP).gds $(HANDOFF_DIR)/
+	cp $(HANDOFF_FLOW)/$(GDS_TOP).gds $(HANDOFF_DIR)/
 	cp $(HANDOFF_SDC) $(HANDOFF_DIR)/sdc/
 	for corner in $(HANDOFF_CORNERS); do \
 	  HANDOFF_CORNER=$$corner $(HANDOFF_RUN) $(OPENROAD) -exit -no_splash -threads 1 flow/handoff_spef.tcl \

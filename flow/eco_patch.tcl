@@ -255,6 +255,55 @@ while {[llength $pending]} {
 global_connect
 
 # ----------------------------------------------------------------------------
+# Fanout of the release nets that the new cones read
+# ----------------------------------------------------------------------------
+# The library allows a fanout of 8. Where a release net exceeds it once the
+# new cells load it too, the new cells' pins, and release pins after them if
+# that is not enough, move behind buffers of their own.
+set max_fanout 8
+set fanout_index 0
+foreach net [dict values $touched] {
+  set new_loads {}
+  set old_loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    if {[string match ${prefix}* [[$iterm getInst] getName]]} {
+      lappend new_loads $iterm
+    } else {
+      lappend old_loads $iterm
+    }
+  }
+  set loads [expr {[llength $new_loads] + [llength $old_loads]}]
+  if {$loads <= $max_fanout || ![llength $new_loads]} {
+    continue
+  }
+  set order [concat $new_loads $old_loads]
+  set moved [llength $new_loads]
+  while {$loads - $moved + ($moved + $max_fanout - 1) / $max_fanout > $max_fanout} {
+    incr moved
+  }
+  set buffers 0
+  for {set first 0} {$first < $moved} {incr first $max_fanout} {
+    set group  [lrange $order $first [expr {min($first + $max_fanout, $moved) - 1}]]
+    set name   ${prefix}fanout_$fanout_index
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] $name]
+    set output [odb::dbNet_create $block ${name}_net]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $output
+    foreach iterm $group {
+      $iterm disconnect
+      $iterm connect $output
+    }
+    touch $output
+    incr fanout_index
+    incr buffers
+  }
+  puts "eco: [$net getName] had a fanout of $loads, now [expr {$loads - $moved + $buffers}], with $buffers buffers"
+}
+
+# ----------------------------------------------------------------------------
 # Room for new cells
 # ----------------------------------------------------------------------------
 # A new cell goes to the mean of the pins it connects to: the drivers of its
@@ -447,7 +496,8 @@ proc place_new_cells {} {
   global block cells_before roomed
 
   # Rough positions first, ten rounds, so that the cells of one cone pull
-  # on each other before each is put on a free site
+  # on each other before each is put on a free site. A cell whose neighbours
+  # are all new waits for a later round.
   set unplaced {}
   foreach inst [$block getInsts] {
     if {![dict exists $cells_before [$inst getName]] && ![[$inst getMaster] isFiller] &&
@@ -457,7 +507,10 @@ proc place_new_cells {} {
   }
   for {set round 0} {$round < 10} {incr round} {
     foreach inst $unplaced {
-      lassign [pin_centroid $inst] x y
+      if {[catch {pin_centroid $inst} point]} {
+        continue
+      }
+      lassign $point x y
       $inst setLocation [expr {$x - [[$inst getMaster] getWidth] / 2}] [expr {$y - [[$inst getMaster] getHeight] / 2}]
       $inst setPlacementStatus PLACED
     }
