@@ -62,7 +62,15 @@ ECO_GDS := $(ECO_FLOW_DIR)/$(GDS_TOP).gds
 
 eco-gds: $(ECO_GDS) $(ECO_FLOW_DIR)/6_final_db.odb
 
-$(ECO_GDS): $(FLOW_STAMPS)/gds.sha $(ECO_FLOW_DIR)/6_final.odb
+# The fill keeps clear of the clock trees and the reset distribution, whose
+# margins its capacitance used up on release 1.0 (runs/fill-timing-01.rst).
+$(ECO_FLOW_DIR)/fill_keepout.txt: flow/fill_keepout.tcl $(ECO_FLOW_DIR)/6_final_db.odb
+	KEEPOUT_DB=$(abspath $(ECO_FLOW_DIR))/6_final_db.odb KEEPOUT_FILE=$(abspath $@) \
+	  $(OPENROAD) -exit -no_splash -threads 4 flow/fill_keepout.tcl > $(ECO_FLOW_DIR)/fill_keepout.log 2>&1 || \
+	  (tail -5 $(ECO_FLOW_DIR)/fill_keepout.log; exit 1)
+	@tail -1 $(ECO_FLOW_DIR)/fill_keepout.log
+
+$(ECO_GDS): $(FLOW_STAMPS)/gds.sha $(ECO_FLOW_DIR)/6_final.odb $(ECO_FLOW_DIR)/fill_keepout.txt
 	$(LAYOUT_EDITOR) -zz -r flow/gds_merge.py -rd layout_def=$(abspath $(ECO_FLOW_DIR))/6_final.def \
 	  -rd top=$(GDS_TOP) -rd output=$(abspath $(ECO_FLOW_DIR))/6_merged.gds > $(ECO_FLOW_DIR)/6_gds.log 2>&1
 	die=$$(awk '/^UNITS DISTANCE MICRONS/ {unit = $$4} /^DIEAREA/ {print $$7 / unit, $$8 / unit; exit}' \
@@ -71,7 +79,7 @@ $(ECO_GDS): $(FLOW_STAMPS)/gds.sha $(ECO_FLOW_DIR)/6_final.odb
 	  -rd input=$(abspath $(ECO_FLOW_DIR))/6_merged.gds -rd output=$(abspath $(ECO_FLOW_DIR))/6_sealed.gds \
 	  >> $(ECO_FLOW_DIR)/6_gds.log 2>&1
 	$(LAYOUT_EDITOR) -zz -r flow/metal_fill.py -rd input=$(abspath $(ECO_FLOW_DIR))/6_sealed.gds \
-	  -rd output=$(abspath $@) >> $(ECO_FLOW_DIR)/6_gds.log 2>&1
+	  -rd keepout=$(abspath $(ECO_FLOW_DIR))/fill_keepout.txt -rd output=$(abspath $@) >> $(ECO_FLOW_DIR)/6_gds.log 2>&1
 	@grep metal_fill $(ECO_FLOW_DIR)/6_gds.log
 	$(LAYOUT_EDITOR) -zz -r flow/fill_density.py -rd input=$(abspath $@) \
 	  -rd output=$(abspath $(ECO_FLOW_DIR))/6_fill_density.rpt >> $(ECO_FLOW_DIR)/6_gds.log 2>&1

@@ -1,0 +1,88 @@
+# ============================================================================
+# fill_keepout.tcl - wires that the metal fill keeps clear of
+# ============================================================================
+
+# The clock trees and the reset distribution from rst_n have no margin for
+# the fill's capacitance (runs/fill-timing-01.rst), so their routed wires are
+# written out for the fill script, one box per line: layer and corners in um.
+read_db $::env(KEEPOUT_DB)
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+# ----------------------------------------------------------------------------
+# Held nets
+# ----------------------------------------------------------------------------
+set held [dict create]
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "CLOCK"} {
+    dict set held [$net getName] $net
+  }
+}
+
+# The reset net from the pad and every net behind the buffers, inverters and
+# multiplexers that carry it, up to the registers
+set start [[[$block findInst u_pad_rst_n] findITerm p2c] getNet]
+if {$start eq "NULL"} {
+  error "fill_keepout: no net on u_pad_rst_n/p2c"
+}
+set queue [list $start]
+set reset_nets 0
+while {[llength $queue]} {
+  set net   [lindex $queue 0]
+  set queue [lrange $queue 1 end]
+  if {[dict exists $held [$net getName]]} {
+    continue
+  }
+  dict set held [$net getName] $net
+  incr reset_nets
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {![regexp {^sg13g2_(buf|inv|mux2)_} [[$inst getMaster] getName]]} {
+      continue
+    }
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+        lappend queue [$output getNet]
+      }
+    }
+  }
+}
+if {$reset_nets < 2} {
+  error "fill_keepout: the reset distribution has only $reset_nets net"
+}
+
+# ----------------------------------------------------------------------------
+# Wire boxes
+# ----------------------------------------------------------------------------
+set out [open $::env(KEEPOUT_FILE) w]
+set boxes 0
+dict for {name net} $held {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    continue
+  }
+  set paths [odb::dbWirePathItr]
+  set path  [odb::dbWirePath]
+  set piece [odb::dbWirePathShape]
+  $paths begin $wire
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $piece]} {
+      set shape [$piece cget -shape]
+      if {[$shape isVia]} {
+        continue
+      }
+      set layer [[$shape getTechLayer] getName]
+      puts $out [format "%s %.3f %.3f %.3f %.3f" $layer [expr {double([$shape xMin]) / $dbu}] \
+        [expr {double([$shape yMin]) / $dbu}] [expr {double([$shape xMax]) / $dbu}] [expr {double([$shape yMax]) / $dbu}]]
+      incr boxes
+    }
+  }
+}
+close $out
+if {$boxes == 0} {
+  error "fill_keepout: no wire shapes on the held nets"
+}
+puts "fill_keepout: [dict size $held] nets ($reset_nets in the reset distribution), $boxes boxes"
