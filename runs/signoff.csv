@@ -16,3 +16,20 @@ cachalot,setup_slack_ns,0.301496
 cachalot,synth_cells,35755
 cachalot,timed_endpoints,89730
 cachalot,wire_length_um,3.80658e+06
+cachalot_eco1,bench_arcs_per_cycle,1
+cachalot_eco1,bench_cycles,42026
+cachalot_eco1,bench_virus_busy_from_ns,262494
+cachalot_eco1,bench_virus_busy_to_ns,266803
+cachalot_eco1,cell_area_um2,901470
+cachalot_eco1,core_area_um2,4.60978e+06
+cachalot_eco1,die_area_um2,8.9626e+06
+cachalot_eco1,excepted_endpoints,17008
+cachalot_eco1,exceptions,19
+cachalot_eco1,hold_slack_ns,0.078239
+cachalot_eco1,max_delays_ns,28.695
+cachalot_eco1,period_ns,8.695
+cachalot_eco1,power_mw,79.5054
+cachalot_eco1,setup_slack_ns,0.301149
+cachalot_eco1,synth_cells,35820
+cachalot_eco1,timed_endpoints,89730
+cachalot_eco1,wire_length_um,3.82538e+06
