@@ -64,8 +64,9 @@ eco-gds: $(ECO_GDS) $(ECO_FLOW_DIR)/6_final_db.odb
 
 # The fill keeps clear of the clock trees and the reset distribution, whose
 # margins its capacitance used up on release 1.0 (runs/fill-timing-01.rst).
-$(ECO_FLOW_DIR)/fill_keepout.txt: flow/fill_keepout.tcl $(ECO_FLOW_DIR)/6_final_db.odb
-	KEEPOUT_DB=$(abspath $(ECO_FLOW_DIR))/6_final_db.odb KEEPOUT_FILE=$(abspath $@) \
+$(ECO_FLOW_DIR)/fill_keepout.txt: flow/fill_keepout.tcl $(ECO_FLOW_DIR)/6_final_db.odb $(BUILD)/stamps/sdc.sha
+	KEEPOUT_DB=$(abspath $(ECO_FLOW_DIR))/6_final_db.odb KEEPOUT_SPEF=$(abspath $(ECO_FLOW_DIR))/6_final.spef \
+	KEEPOUT_SDC=$(abspath constraints/capture.sdc) KEEPOUT_FILE=$(abspath $@) \
 	  $(OPENROAD) -exit -no_splash -threads 4 flow/fill_keepout.tcl > $(ECO_FLOW_DIR)/fill_keepout.log 2>&1 || \
 	  (tail -5 $(ECO_FLOW_DIR)/fill_keepout.log; exit 1)
 	@tail -1 $(ECO_FLOW_DIR)/fill_keepout.log

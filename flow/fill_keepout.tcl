@@ -5,7 +5,14 @@
 # The clock trees and the reset distribution from rst_n have no margin for
 # the fill's capacitance (runs/fill-timing-01.rst), so their routed wires are
 # written out for the fill script, one box per line: layer and corners in um.
+set kit_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+read_liberty $kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+read_liberty $kit_dir/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib
+foreach master {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist} {
+  read_liberty $kit_dir/sg13g2_sram/lib/${master}_slow_1p08V_125C.lib
+}
 read_db $::env(KEEPOUT_DB)
+read_spef $::env(KEEPOUT_SPEF)
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
@@ -54,6 +61,37 @@ if {$reset_nets < 2} {
   error "fill_keepout: the reset distribution has only $reset_nets net"
 }
 
+# Every net of the reset's timed paths in capture mode at the slow corner
+# with less than 2 ns of slack, which pass logic gates behind the buffers
+set ::clock_tree_built 1
+read_sdc $::env(KEEPOUT_SDC)
+set path_nets 0
+set paths [find_timing_paths -from [get_ports rst_n] -path_delay max -group_path_count 2000 \
+             -endpoint_path_count 1 -slack_max 2.0]
+if {![llength $paths]} {
+  error "fill_keepout: no path from rst_n under 2 ns of slack"
+}
+foreach path_end $paths {
+  foreach pin [[$path_end path] pins] {
+    set sta_net [$pin net]
+    if {$sta_net eq "NULL" && [$pin is_top_level_port]} {
+      set sta_net [[$pin term] net]
+    }
+    if {$sta_net eq "NULL"} {
+      continue
+    }
+    set net [$block findNet [get_full_name $sta_net]]
+    if {$net eq "NULL"} {
+      error "fill_keepout: no net [get_full_name $sta_net] in the database"
+    }
+    if {![dict exists $held [$net getName]]} {
+      dict set held [$net getName] $net
+      incr path_nets
+    }
+  }
+}
+puts "fill_keepout: [llength $paths] reset paths under 2 ns of slack add $path_nets nets"
+
 # ----------------------------------------------------------------------------
 # Wire boxes
 # ----------------------------------------------------------------------------
@@ -85,4 +123,4 @@ close $out
 if {$boxes == 0} {
   error "fill_keepout: no wire shapes on the held nets"
 }
-puts "fill_keepout: [dict size $held] nets ($reset_nets in the reset distribution), $boxes boxes"
+puts "fill_keepout: [dict size $held] nets ($reset_nets in the reset distribution, $path_nets more on its paths), $boxes boxes"
