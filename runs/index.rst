@@ -6,8 +6,9 @@ Every run that decided something is listed below, with the commit it ran on
 and the stage it reached. Slack is in ns at the slow corner unless a corner
 is named; hold is the worst hold slack over both corners. A dash marks a
 figure that the stage does not give. Each run has a record of the same name
-in this folder; ``signoff.csv`` holds the figures that the sign-off's
-``--record`` wrote for its check ``record`` in run signoff-02.
+in this folder, but eco-record, which ``eco-01.rst`` describes.
+``signoff.csv`` holds the figures that the sign-off's ``--record`` wrote for
+its check ``record`` in run release-1.1, for both configurations.
 
 .. list-table::
    :header-rows: 1
@@ -131,3 +132,41 @@ in this folder; ``signoff.csv`` holds the figures that the sign-off's
      - 0 (57 tracks over the adjusted capacity)
      - 0
      - core 4.61 mm2, die 8.96 mm2, 79.4 mW
+   * - eco-01
+     - 08958cd
+     - race run on the 1.0 RTL: BENCH FAIL at the hit step (request at the
+       pins after BIST); passes on the patched RTL
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - eco-record
+     - 7a26858
+     - ECO configuration, every check but drc and lvs, --record: all passed
+     - +0.301
+     - 0
+     - +0.078
+     - -
+     - -
+     - 253 cells added, 62 removed, 503 nets rerouted
+   * - fill-timing-01
+     - c978c29, 0ca182f
+     - worst paths with the fill's capacitance, release 1.0 and 1.1
+     - +0.136 (shift, drawn fill, 1.1)
+     - -
+     - +0.048 (func, fast, drawn fill, 1.1)
+     - -
+     - -
+     - -
+   * - release-1.1
+     - 0ca182f
+     - make signoff --record (1.0 and ECO) and the ECO's release run
+       (--release) from a clean checkout: SIGNOFF PASS for both
+     - +0.301
+     - 0
+     - +0.078
+     - 0
+     - 0 (extra rules: 0)
+     - core 4.61 mm2, die 8.96 mm2, 79.5 mW

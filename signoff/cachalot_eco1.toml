@@ -40,8 +40,9 @@ reason = "gates of the changed registers' old fan-in cones, dead after the patch
 # ----------------------------------------------------------------------------
 
 # The patch copies the eleven changed registers' fan-in cones whole (179
-# cells) and repair buffers them (68 cells), and the old cones' dead gates
-# are swept. The bounds leave about 5% over release 1.1's figures.
+# cells), buffers the release nets pushed over the fanout limit (7) and the
+# paths through the new cells (67), and sweeps the old cones' dead gates.
+# The bounds leave about 3% over release 1.1's figures.
 [[goal]]
 figure = "cells_added"
 max    = 260
