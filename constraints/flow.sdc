@@ -9,7 +9,7 @@ source $sdc_dir/clocks_func.sdc
 # test_mode and scan_en are left free, so that core_clk also reaches the port
 # and ring registers through the test clock muxes and the scan paths are timed.
 # The three clocks meet only at those muxes here: the crossings are timed as
-# core_clk paths at 8.695 ns, setup and hold, which is tighter than the bounds
+# core_clk paths at its period, setup and hold, which is tighter than the bounds
 # of the functional mode and closes the capture mode too.
 set_clock_groups -logically_exclusive -group core_clk -group port_clk -group ring_clk
 

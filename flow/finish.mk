@@ -7,7 +7,7 @@ GDS_TOP       ?= cachalot_chip
 KIT_SCRIPTS   ?= $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts
 KIT_KLAYOUT   := PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
 
-FINISH_COMMON := flow/setup.tcl flow/scan.tcl flow/corners.tcl flow/reports.tcl
+FINISH_COMMON := flow/setup.tcl flow/scan.tcl flow/corners.tcl flow/reports.tcl $(FLOW_SETTINGS)
 
 .PHONY: cts route eco final gds
 

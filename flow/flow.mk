@@ -8,9 +8,11 @@ FLOW_SDC      ?= constraints/flow.sdc
 FLOW_STAMPS   ?= $(or $(BUILD),build)/stamps
 LAYOUT_VIEWER ?= openroad
 PYTHON        ?= python3
+FLOW_SETTINGS ?=
 
-FLOW_COMMON := flow/setup.tcl flow/scan.tcl
+FLOW_COMMON := flow/setup.tcl flow/scan.tcl $(FLOW_SETTINGS)
 FLOW_RUN     = FLOW_BUILD_DIR=$(abspath $(FLOW_DIR)) \
+               FLOW_SETTINGS=$(if $(FLOW_SETTINGS),$(abspath $(FLOW_SETTINGS))) \
                FLOW_NETLIST=$(abspath $(FLOW_NETLIST)) \
                FLOW_SDC=$(abspath $(FLOW_SDC)) \
                PNR_THREADS=$(PNR_THREADS) \

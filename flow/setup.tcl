@@ -9,6 +9,20 @@ set flow_dir     [file dirname [file normalize [info script]]]
 
 set_thread_count $::env(PNR_THREADS)
 
+# A speed grade's own settings file fills this dictionary, and each stage
+# reads its settings through flow_setting with release 1.0's value as default.
+set ::flow_settings [dict create]
+if {[info exists ::env(FLOW_SETTINGS)] && $::env(FLOW_SETTINGS) ne ""} {
+  source $::env(FLOW_SETTINGS)
+}
+
+proc flow_setting {name default} {
+  if {[dict exists $::flow_settings $name]} {
+    return [dict get $::flow_settings $name]
+  }
+  return $default
+}
+
 set sram_masters {
   RM_IHPSG13_1P_512x64_c2_bm_bist
   RM_IHPSG13_1P_512x32_c2_bm_bist
