@@ -135,6 +135,17 @@ set leaf_size    8
 set tool_args [expr {[info exists ::env(CTS_TOOL_ARGS)] ? $::env(CTS_TOOL_ARGS) : ""}]
 set tree_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 
+# A speed grade clocks the SRAMs earlier than the registers. Their read paths
+# bind, and their address and data inputs have the time to give. The tree
+# builder realizes the pins' latency as skew when the tool settings ask it to.
+set sram_clock_advance [flow_setting sram_clock_advance_ns 0.0]
+if {$sram_clock_advance > 0} {
+  set sram_cells [get_cells -hierarchical -filter "ref_name =~ RM_IHPSG13_*"]
+  set sram_clock_pins [get_pins -of_objects $sram_cells -filter "direction == input && name =~ *_CLK"]
+  set_clock_latency [expr {-$sram_clock_advance}] $sram_clock_pins
+  puts [format "cts: %d SRAM clock pins scheduled %.2f ns early" [llength $sram_clock_pins] $sram_clock_advance]
+}
+
 clock_tree_synthesis -sink_clustering_size $leaf_size {*}$tool_args \
   -buf_list $tree_buffers -root_buf $trunk_master
 
