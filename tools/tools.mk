@@ -33,6 +33,10 @@ PNR_CMD = $(PNR_EXE) -exit -threads $(PNR_THREADS)
 # of the 0.6 ns skew budget, leaving the rest to repair and extraction).
 export CTS_TOOL_ARGS = -max_skew 0.3
 
+# The 125 MHz grade schedules its SRAM clock pins early by a latency on the
+# pins, which the tree builder builds as skew only when asked.
+GRADE_CTS_TOOL_ARGS = -max_skew 0.4 -latency_as_skew
+
 # ----------------------------------------------------------------------------
 # Simulation (four-state)
 # ----------------------------------------------------------------------------
