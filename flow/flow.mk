@@ -47,7 +47,7 @@ $(FLOW_STAMPS)/floorplan.sha: flow/floorplan.tcl $(FLOW_COMMON) FORCE
 $(FLOW_STAMPS)/pdn.sha: flow/pdn.tcl $(FLOW_COMMON) FORCE
 	$(content_stamp)
 
-$(FLOW_STAMPS)/place.sha: flow/place.tcl $(FLOW_COMMON) FORCE
+$(FLOW_STAMPS)/place.sha: flow/place.tcl flow/reset_tree.tcl $(FLOW_COMMON) FORCE
 	$(content_stamp)
 
 $(FLOW_STAMPS)/layout_image.sha: flow/layout_image.tcl FORCE

@@ -106,6 +106,9 @@ if {$step eq "scan"} {
 # Electrical repair and legal placement
 # ----------------------------------------------------------------------------
 if {$step eq "detail_place"} {
+  if {[flow_setting reset_tree 0]} {
+    source $flow_dir/reset_tree.tcl
+  }
   estimate_parasitics -placement
   repair_design
   detailed_placement
