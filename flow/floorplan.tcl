@@ -342,4 +342,103 @@ cut_rows -halo_width_x $halo -halo_width_y $halo
 # ----------------------------------------------------------------------------
 scan_swap_flops
 
+# ----------------------------------------------------------------------------
+# Read-data registers
+# ----------------------------------------------------------------------------
+# A speed grade can put each register that takes an SRAM's read data into the
+# rows just outside the macro's keep-out, in front of its data pin, and hold
+# it there through global placement (FIRM until the detailed placement).
+if {[flow_setting read_registers_at_pins 0]} {
+  set register_rows {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    lappend register_rows [list $row [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  set row_depth [flow_setting read_register_rows 4]
+  set site_dbu  [$site getWidth]
+  set placed_registers 0
+  set occupied [dict create]
+
+  foreach macro $placed_macros {
+    set box [$macro getBBox]
+    set pins {}
+    foreach iterm [$macro getITerms] {
+      if {![string match *_DOUT* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      lassign [$iterm getAvgXY] found x y
+      lappend pins [list $iterm $x $y]
+    }
+    if {![llength $pins]} {
+      continue
+    }
+    set pin_y [lindex $pins 0 2]
+    set faces_down [expr {abs($pin_y - [$box yMin]) < abs($pin_y - [$box yMax])}]
+
+    # Rows beyond the keep-out on the pin side, nearest first
+    set edge [expr {round($faces_down ? [$box yMin] - $halo * $dbu : [$box yMax] + $halo * $dbu)}]
+    set candidates {}
+    foreach entry $register_rows {
+      lassign $entry row left bottom right top
+      if {$right <= [$box xMin] || $left >= [$box xMax]} {
+        continue
+      }
+      if {$faces_down && $top <= $edge} {
+        lappend candidates [list [expr {$edge - $top}] $entry]
+      } elseif {!$faces_down && $bottom >= $edge} {
+        lappend candidates [list [expr {$bottom - $edge}] $entry]
+      }
+    }
+    set candidates [lrange [lsort -integer -index 0 $candidates] 0 [expr {$row_depth - 1}]]
+
+    foreach pin [lsort -integer -index 1 $pins] {
+      lassign $pin iterm pin_x pin_y
+      foreach load [[$iterm getNet] getITerms] {
+        set inst [$load getInst]
+        if {$inst eq [$iterm getInst] || [[$load getMTerm] getName] ne "D" ||
+            ![regexp {^sg13g2_s?df} [[$inst getMaster] getName]] || [$inst getPlacementStatus] eq "FIRM"} {
+          continue
+        }
+        set width [[$inst getMaster] getWidth]
+        set best ""
+        foreach candidate $candidates {
+          lassign $candidate distance entry
+          lassign $entry row left bottom right top
+          set wanted [expr {$left + round(($pin_x - $width / 2 - $left) / double($site_dbu)) * $site_dbu}]
+          for {set step 0} {$step < 400} {incr step} {
+            set x [expr {$wanted + (($step % 2) ? 1 : -1) * (($step + 1) / 2) * $site_dbu}]
+            if {$x < $left || $x + $width > $right} {
+              continue
+            }
+            set free 1
+            foreach span [expr {[dict exists $occupied $row] ? [dict get $occupied $row] : {}}] {
+              if {$x < [lindex $span 1] && $x + $width > [lindex $span 0]} {
+                set free 0
+                break
+              }
+            }
+            if {$free} {
+              set cost [expr {abs($x - $wanted) + $distance}]
+              if {$best eq "" || $cost < [lindex $best 0]} {
+                set best [list $cost $row $x $bottom]
+              }
+              break
+            }
+          }
+        }
+        if {$best eq ""} {
+          continue
+        }
+        lassign $best cost row x bottom
+        dict lappend occupied $row [list $x [expr {$x + $width}]]
+        $inst setOrient [$row getOrient]
+        $inst setLocation $x $bottom
+        $inst setPlacementStatus FIRM
+        incr placed_registers
+      }
+    }
+  }
+  puts "floorplan: $placed_registers read-data registers placed at their SRAM pins"
+}
+
 write_stage 2_floorplan

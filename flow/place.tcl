@@ -106,6 +106,13 @@ if {$step eq "scan"} {
 # Electrical repair and legal placement
 # ----------------------------------------------------------------------------
 if {$step eq "detail_place"} {
+  if {[flow_setting read_registers_at_pins 0]} {
+    foreach inst [$block getInsts] {
+      if {[$inst getPlacementStatus] eq "FIRM" && [[$inst getMaster] getType] eq "CORE"} {
+        $inst setPlacementStatus PLACED
+      }
+    }
+  }
   if {[flow_setting reset_tree 0]} {
     source $flow_dir/reset_tree.tcl
   }

@@ -4,5 +4,12 @@
 
 # Each entry replaces release 1.0's default in the stage that reads it.
 
-# Clock tree
-dict set ::flow_settings sram_clock_advance_ns 0.30
+# Floorplan: SRAM read-data registers in the rows in front of their pins
+dict set ::flow_settings read_registers_at_pins 1
+dict set ::flow_settings read_register_rows     4
+
+# Placement: planned buffer trees for the domain resets
+dict set ::flow_settings reset_tree             1
+
+# Clock tree: SRAM clock pins ahead of the registers
+dict set ::flow_settings sram_clock_advance_ns  0.20
