@@ -66,10 +66,16 @@ if {$reset_nets < 2} {
 set ::clock_tree_built 1
 read_sdc $::env(KEEPOUT_SDC)
 set path_nets 0
-set paths [find_timing_paths -from [get_ports rst_n] -path_delay max -group_path_count 2000 \
-             -endpoint_path_count 1 -slack_max 2.0]
-if {![llength $paths]} {
-  error "fill_keepout: no path from rst_n under 2 ns of slack"
+set timed [find_timing_paths -from [get_ports rst_n] -path_delay max -group_path_count 2000 \
+             -endpoint_path_count 1]
+if {![llength $timed]} {
+  error "fill_keepout: no timed path from rst_n"
+}
+set paths {}
+foreach path_end $timed {
+  if {[get_property $path_end slack] < 2.0} {
+    lappend paths $path_end
+  }
 }
 foreach path_end $paths {
   foreach pin [[$path_end path] pins] {
