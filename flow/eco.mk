@@ -23,14 +23,19 @@ eco-synth:  $(ECO_SYNTH_DIR)/cachalot_chip.v
 $(BUILD)/stamps/eco_src.sha: $(ECO_PATCHES) $(RTL_FILES) $(ECO_BENCH_SRC) design.json flow/eco_sources.py FORCE
 	$(content_stamp)
 
-$(ECO_SRC)/design.json: $(BUILD)/stamps/eco_src.sha
-	rm -rf $(ECO_SRC)
-	mkdir -p $(ECO_SRC)
-	cp -r rtl tb design.json $(ECO_SRC)/
+# $(1) is the copy's folder, $(2) options of eco_sources.py
+define patched_sources
+	rm -rf $(1)
+	mkdir -p $(1)
+	cp -r rtl tb design.json $(1)/
 	for patch in $(ECO_PATCHES); do \
-	  patch -d $(ECO_SRC) -p1 --no-backup-if-mismatch --forward -s < $$patch || exit 1; \
+	  patch -d $(1) -p1 --no-backup-if-mismatch --forward -s < $$patch || exit 1; \
 	done
-	$(PYTHON) flow/eco_sources.py $(ECO_SRC)
+	$(PYTHON) flow/eco_sources.py $(1) $(2)
+endef
+
+$(ECO_SRC)/design.json: $(BUILD)/stamps/eco_src.sha
+	$(call patched_sources,$(ECO_SRC))
 
 ECO_RTL_FILES = $(shell test -f $(ECO_SRC)/design.json && $(PYTHON) -c 'import json;print(" ".join(json.load(open("$(ECO_SRC)/design.json"))["files"]))')
 
@@ -64,27 +69,36 @@ eco-gds: $(ECO_GDS) $(ECO_FLOW_DIR)/6_final_db.odb
 
 # The fill keeps clear of the clock trees and the reset distribution, whose
 # margins its capacitance used up on release 1.0 (runs/fill-timing-01.rst).
-$(ECO_FLOW_DIR)/fill_keepout.txt: flow/fill_keepout.tcl $(ECO_FLOW_DIR)/6_final_db.odb $(BUILD)/stamps/sdc.sha
-	KEEPOUT_DB=$(abspath $(ECO_FLOW_DIR))/6_final_db.odb KEEPOUT_SPEF=$(abspath $(ECO_FLOW_DIR))/6_final.spef \
+# $(1) is the layout's folder
+define fill_keepout
+	KEEPOUT_DB=$(abspath $(1))/6_final_db.odb KEEPOUT_SPEF=$(abspath $(1))/6_final.spef \
 	KEEPOUT_SDC=$(abspath constraints/capture.sdc) KEEPOUT_FILE=$(abspath $@) \
-	  $(OPENROAD) -exit -no_splash -threads 4 flow/fill_keepout.tcl > $(ECO_FLOW_DIR)/fill_keepout.log 2>&1 || \
-	  (tail -5 $(ECO_FLOW_DIR)/fill_keepout.log; exit 1)
-	@tail -1 $(ECO_FLOW_DIR)/fill_keepout.log
+	  $(OPENROAD) -exit -no_splash -threads 4 flow/fill_keepout.tcl > $(1)/fill_keepout.log 2>&1 || \
+	  (tail -5 $(1)/fill_keepout.log; exit 1)
+	@tail -1 $(1)/fill_keepout.log
+endef
+
+define gds_with_keepout
+	$(LAYOUT_EDITOR) -zz -r flow/gds_merge.py -rd layout_def=$(abspath $(1))/6_final.def \
+	  -rd top=$(GDS_TOP) -rd output=$(abspath $(1))/6_merged.gds > $(1)/6_gds.log 2>&1
+	die=$$(awk '/^UNITS DISTANCE MICRONS/ {unit = $$4} /^DIEAREA/ {print $$7 / unit, $$8 / unit; exit}' \
+	  $(1)/6_final.def) && set -- $$die && \
+	$(KIT_KLAYOUT) $(LAYOUT_EDITOR) -n sg13g2 -zz -r $(KIT_SCRIPTS)/sealring.py -rd width=$$1 -rd height=$$2 \
+	  -rd input=$(abspath $(1))/6_merged.gds -rd output=$(abspath $(1))/6_sealed.gds \
+	  >> $(1)/6_gds.log 2>&1
+	$(LAYOUT_EDITOR) -zz -r flow/metal_fill.py -rd input=$(abspath $(1))/6_sealed.gds \
+	  -rd keepout=$(abspath $(1))/fill_keepout.txt -rd output=$(abspath $@) >> $(1)/6_gds.log 2>&1
+	@grep metal_fill $(1)/6_gds.log
+	$(LAYOUT_EDITOR) -zz -r flow/fill_density.py -rd input=$(abspath $@) \
+	  -rd output=$(abspath $(1))/6_fill_density.rpt >> $(1)/6_gds.log 2>&1
+	@grep -v "^(" $(1)/6_fill_density.rpt
+endef
+
+$(ECO_FLOW_DIR)/fill_keepout.txt: flow/fill_keepout.tcl $(ECO_FLOW_DIR)/6_final_db.odb $(BUILD)/stamps/sdc.sha
+	$(call fill_keepout,$(ECO_FLOW_DIR))
 
 $(ECO_GDS): $(FLOW_STAMPS)/gds.sha $(ECO_FLOW_DIR)/6_final.odb $(ECO_FLOW_DIR)/fill_keepout.txt
-	$(LAYOUT_EDITOR) -zz -r flow/gds_merge.py -rd layout_def=$(abspath $(ECO_FLOW_DIR))/6_final.def \
-	  -rd top=$(GDS_TOP) -rd output=$(abspath $(ECO_FLOW_DIR))/6_merged.gds > $(ECO_FLOW_DIR)/6_gds.log 2>&1
-	die=$$(awk '/^UNITS DISTANCE MICRONS/ {unit = $$4} /^DIEAREA/ {print $$7 / unit, $$8 / unit; exit}' \
-	  $(ECO_FLOW_DIR)/6_final.def) && set -- $$die && \
-	$(KIT_KLAYOUT) $(LAYOUT_EDITOR) -n sg13g2 -zz -r $(KIT_SCRIPTS)/sealring.py -rd width=$$1 -rd height=$$2 \
-	  -rd input=$(abspath $(ECO_FLOW_DIR))/6_merged.gds -rd output=$(abspath $(ECO_FLOW_DIR))/6_sealed.gds \
-	  >> $(ECO_FLOW_DIR)/6_gds.log 2>&1
-	$(LAYOUT_EDITOR) -zz -r flow/metal_fill.py -rd input=$(abspath $(ECO_FLOW_DIR))/6_sealed.gds \
-	  -rd keepout=$(abspath $(ECO_FLOW_DIR))/fill_keepout.txt -rd output=$(abspath $@) >> $(ECO_FLOW_DIR)/6_gds.log 2>&1
-	@grep metal_fill $(ECO_FLOW_DIR)/6_gds.log
-	$(LAYOUT_EDITOR) -zz -r flow/fill_density.py -rd input=$(abspath $@) \
-	  -rd output=$(abspath $(ECO_FLOW_DIR))/6_fill_density.rpt >> $(ECO_FLOW_DIR)/6_gds.log 2>&1
-	@grep -v "^(" $(ECO_FLOW_DIR)/6_fill_density.rpt
+	$(call gds_with_keepout,$(ECO_FLOW_DIR))
 
 $(ECO_FLOW_DIR)/6_final_db.odb: $(ECO_FLOW_DIR)/6_final.odb flow/export_db.tcl
 	EXPORT_DEF=$(abspath $(ECO_FLOW_DIR))/6_final.def EXPORT_DB=$(abspath $@) \
