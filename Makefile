@@ -27,7 +27,7 @@ FLOW_DIR  := $(BUILD)/flow
 all: place
 
 help:
-	@echo "make test       the CI test: function checks of 1.0 and of the ECO, flow to placement, equivalence, early sign-off, floorplan check"
+	@echo "make test       the CI test: function checks of 1.0, the ECO and the 125 MHz grade, flows to placement, equivalence, early sign-off, floorplan checks"
 	@echo "make bench      signoff's function checks (lock, design, bench)"
 	@echo "make mutants    the function checks and the mutants"
 	@echo "make synth      synthesis of cachalot_chip"
@@ -41,6 +41,19 @@ help:
 	@echo "make eco-mutants the ECO's function checks and mutants"
 	@echo "make handoff    the hand-off views of the ECO layout, in build/handoff"
 	@echo "make pinout     the pad table of doc/integration.rst, from the final DEF"
+	@echo "make grade-bench        the 125 MHz grade's function checks, at 8.0 ns"
+	@echo "make grade-mutants      the grade's function checks and mutants"
+	@echo "make grade-coverage     the grade's coverage"
+	@echo "make grade-synth        synthesis of the grade at 8.0 ns"
+	@echo "make grade-place        the grade's floorplan, scan and placement"
+	@echo "make grade-flow-checks  constraints, macros and supplies of the grade's placed design"
+	@echo "make grade-equiv        equivalence of the grade's placed netlist with its RTL"
+	@echo "make grade-early        signoff --early on the grade's placed DEF"
+	@echo "make grade-check-floorplan the floorplan and scan targets on the grade's layout"
+	@echo "make grade-layout       the grade's clock tree, routing and final layout"
+	@echo "make grade-gds          the grade's filled GDS and sign-off database"
+	@echo "make grade-own-checks   scan shift, reset X, clock and IR hot spots of the grade"
+	@echo "make grade-fill-timing  the grade's worst paths with the metal fill's capacitance"
 
 # ----------------------------------------------------------------------------
 # Content stamps: a stage reruns when the content of its inputs changes
@@ -101,6 +114,7 @@ include flow/own_checks.mk
 include flow/eco.mk
 include flow/eco_layout.mk
 include flow/fill_timing.mk
+include flow/grade.mk
 
 # ----------------------------------------------------------------------------
 # Equivalence and early sign-off of the placed design
@@ -117,7 +131,8 @@ early: $(FLOW_DIR)/3_detail_place.odb
 # ----------------------------------------------------------------------------
 # CI
 # ----------------------------------------------------------------------------
-test: model-test mutants coverage eco-mutants eco-coverage place flow-checks equiv early check-floorplan
+test: model-test mutants coverage eco-mutants eco-coverage place flow-checks equiv early check-floorplan \
+      grade-bench grade-place grade-flow-checks grade-early grade-equiv grade-check-floorplan
 
 # ----------------------------------------------------------------------------
 # Whole sign-off, from the layout to GDS
