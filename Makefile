@@ -35,7 +35,7 @@ help:
 	@echo "make flow-checks constraints, macros and supplies of the placed design"
 	@echo "make equiv      equivalence of the placed netlist with the RTL"
 	@echo "make early      signoff --early on the placed DEF"
-	@echo "make signoff    the whole sign-off runs of release 1.0 and of the release 1.1 ECO"
+	@echo "make signoff    the whole sign-off runs of release 1.0, the release 1.1 ECO and the 125 MHz grade"
 	@echo "make eco-layout the release 1.1 ECO on the release 1.0 layout"
 	@echo "make eco-gds    the GDS of the ECO layout"
 	@echo "make eco-mutants the ECO's function checks and mutants"
@@ -184,24 +184,39 @@ pinout:
 	@test -f $(FLOW_DIR)/6_final.def || { echo "pinout: $(FLOW_DIR)/6_final.def is missing"; exit 1; }
 	$(PYTHON) flow/pinout.py --def $(FLOW_DIR)/6_final.def --doc $(PINOUT_DOC)
 
-# The project's own checks run even where the sign-off fails, and either
+# ----------------------------------------------------------------------------
+# Whole sign-off of the three layouts
+# ----------------------------------------------------------------------------
+# Release 1.0 and the release 1.1 ECO are signed off side by side, and the
+# 125 MHz grade as soon as either ends, so that no more than two runs share
+# the memory (each takes 10 to 20 GB, and four at once were killed). Each
+# run has its own folder, and its log is kept beside it. The project's own
+# checks all run, even where the sign-off or one of them fails, and any
 # failure fails the target.
-# Release 1.0 and the release 1.1 ECO are signed off side by side, each in
-# its own folder, and the log of each run is kept beside that folder.
-signoff: gds $(FLOW_DIR)/6_final_db.odb eco-gds
+# The memory in use is logged every 5 s from the first layout stage on.
+SIGNOFF_LAYOUTS := gds $(FLOW_DIR)/6_final_db.odb eco-gds grade-gds
+SIGNOFF_RUN      = $(SIGNOFF_EXE) run $(1) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(2) \
+                   > $(BUILD)/signoff/$(2).log 2>&1
+
+signoff:
 	@mkdir -p $(BUILD)/signoff
+	flow/memory_log.sh $(BUILD)/signoff/memory.log $$$$ & sampler=$$!; \
+	trap "kill $$sampler; flow/memory_log.sh --peak $(BUILD)/signoff/memory.log" EXIT; \
+	$(MAKE) $(SIGNOFF_LAYOUTS) || exit 1; \
 	status=0; \
-	$(SIGNOFF_EXE) run $(CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/cachalot \
-	  > $(BUILD)/signoff/cachalot.log 2>&1 & first=$$!; \
-	$(SIGNOFF_EXE) run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/cachalot_eco1 \
-	  > $(BUILD)/signoff/cachalot_eco1.log 2>&1 & second=$$!; \
-	wait $$first || status=1; \
-	wait $$second || status=1; \
-	for name in cachalot cachalot_eco1; do \
+	$(call SIGNOFF_RUN,$(CONFIG),cachalot) & first=$$!; \
+	$(call SIGNOFF_RUN,$(ECO_CONFIG),cachalot_eco1) & second=$$!; \
+	wait -n $$first $$second || status=1; \
+	$(call SIGNOFF_RUN,$(GRADE_CONFIG),cachalot_125mhz) & third=$$!; \
+	for run in $$first $$second $$third; do \
+	  wait $$run || status=1; \
+	done; \
+	for name in cachalot cachalot_eco1 cachalot_125mhz; do \
 	  grep -E "^(FAIL|OPEN)|SIGNOFF" $(BUILD)/signoff/$$name.log | sed "s/^/$$name: /"; \
 	done; \
-	$(MAKE) own-checks check-floorplan || status=1; \
-	$(MAKE) eco-own-checks eco-check-floorplan || status=1; \
+	$(MAKE) -k own-checks check-floorplan || status=1; \
+	$(MAKE) -k eco-own-checks eco-check-floorplan || status=1; \
+	$(MAKE) -k grade-own-checks grade-check-floorplan || status=1; \
 	exit $$status
 
 clean:
