@@ -39,7 +39,7 @@ help:
 	@echo "make eco-layout the release 1.1 ECO on the release 1.0 layout"
 	@echo "make eco-gds    the GDS of the ECO layout"
 	@echo "make eco-mutants the ECO's function checks and mutants"
-	@echo "make handoff    the hand-off views of the ECO layout, in build/handoff"
+	@echo "make handoff    the hand-off views of the ECO layout in build/handoff, and of the 125 MHz grade in build/handoff/125mhz"
 	@echo "make pinout     the pad table of doc/integration.rst, from the final DEF"
 	@echo "make grade-bench        the 125 MHz grade's function checks, at 8.0 ns"
 	@echo "make grade-mutants      the grade's function checks and mutants"
@@ -146,38 +146,54 @@ $(FLOW_DIR)/6_final_db.odb: $(FLOW_DIR)/6_final.odb flow/export_db.tcl
 # ----------------------------------------------------------------------------
 # Hand-off views: GDS, LEF, Liberty, netlist, SPEF, SDC
 # ----------------------------------------------------------------------------
-HANDOFF_DIR     := $(BUILD)/handoff
-HANDOFF_FLOW    ?= $(ECO_FLOW_DIR)
-HANDOFF_CORNERS := slow typ fast
-HANDOFF_SDC     := $(filter-out $(FLOW_SDC),$(wildcard constraints/*.sdc))
-HANDOFF_INPUTS  := $(HANDOFF_FLOW)/6_final.odb $(HANDOFF_FLOW)/6_final.def $(HANDOFF_FLOW)/6_final_db.odb \
-                   $(HANDOFF_FLOW)/$(GDS_TOP).gds
-HANDOFF_RUN      = HANDOFF_DIR=$(abspath $(HANDOFF_DIR)) FLOW_BUILD_DIR=$(abspath $(HANDOFF_FLOW))
+HANDOFF_DIR       := $(BUILD)/handoff
+HANDOFF_FLOW      ?= $(ECO_FLOW_DIR)
+HANDOFF_GRADE_DIR := $(HANDOFF_DIR)/125mhz
+HANDOFF_CORNERS   := slow typ fast
+HANDOFF_SDC       := $(filter-out $(FLOW_SDC),$(wildcard constraints/*.sdc))
+HANDOFF_FILES     := 6_final.odb 6_final.def 6_final_db.odb $(GDS_TOP).gds
 
-# The views are those of the release 1.1 ECO layout, and HANDOFF_FLOW =
-# build/flow gives release 1.0's. They are read from the final layout as it
-# stands, which this target never rebuilds, so it names no layout stage as a
-# prerequisite. The database
+# The views are read from a final layout as it stands, which this target
+# never rebuilds, so it names no layout stage as a prerequisite. The database
 # that the sign-off reads must be newer than the final DEF it is made from.
-handoff:
-	@for file in $(HANDOFF_INPUTS); do \
+# $(1) is the layout's folder, $(2) the views' folder and $(3) the clock
+# settings of the timing views.
+define handoff_views
+	@for file in $(addprefix $(1)/,$(HANDOFF_FILES)); do \
 	  test -f $$file || { echo "handoff: $$file is missing"; exit 1; }; \
 	done
-	@test $(HANDOFF_FLOW)/6_final_db.odb -nt $(HANDOFF_FLOW)/6_final.def || \
-	  { echo "handoff: $(HANDOFF_FLOW)/6_final_db.odb is older than the final DEF"; exit 1; }
+	@test $(1)/6_final_db.odb -nt $(1)/6_final.def || \
+	  { echo "handoff: $(1)/6_final_db.odb is older than the final DEF"; exit 1; }
 	@! grep -n set_driving_cell $(HANDOFF_SDC) || \
 	  { echo "handoff: the timing views need constraints without set_driving_cell"; exit 1; }
-	rm -rf $(HANDOFF_DIR)
-	mkdir -p $(HANDOFF_DIR)/sdc
-	cp $(HANDOFF_FLOW)/$(GDS_TOP).gds $(HANDOFF_DIR)/
-	cp $(HANDOFF_SDC) $(HANDOFF_DIR)/sdc/
+	rm -rf $(2)
+	mkdir -p $(2)/sdc
+	cp $(1)/$(GDS_TOP).gds $(2)/
+	cp $(HANDOFF_SDC) $(2)/sdc/
 	for corner in $(HANDOFF_CORNERS); do \
-	  HANDOFF_CORNER=$$corner $(HANDOFF_RUN) $(OPENROAD) -exit -no_splash -threads 1 flow/handoff_spef.tcl \
-	    > $(HANDOFF_DIR)/spef_$$corner.log 2>&1 || { tail -5 $(HANDOFF_DIR)/spef_$$corner.log; exit 1; }; \
-	  HANDOFF_CORNER=$$corner $(HANDOFF_RUN) $(PNR_CMD) -no_splash -log $(HANDOFF_DIR)/views_$$corner.log \
-	    flow/handoff.tcl > /dev/null || { tail -5 $(HANDOFF_DIR)/views_$$corner.log; exit 1; }; \
+	  HANDOFF_CORNER=$$corner HANDOFF_DIR=$(abspath $(2)) FLOW_BUILD_DIR=$(abspath $(1)) $(3) \
+	    $(OPENROAD) -exit -no_splash -threads 1 flow/handoff_spef.tcl \
+	    > $(2)/spef_$$corner.log 2>&1 || { tail -5 $(2)/spef_$$corner.log; exit 1; }; \
+	  HANDOFF_CORNER=$$corner HANDOFF_DIR=$(abspath $(2)) FLOW_BUILD_DIR=$(abspath $(1)) $(3) \
+	    $(PNR_CMD) -no_splash -log $(2)/views_$$corner.log \
+	    flow/handoff.tcl > /dev/null || { tail -5 $(2)/views_$$corner.log; exit 1; }; \
 	done
-	@ls -l $(HANDOFF_DIR) $(HANDOFF_DIR)/sdc
+endef
+
+# The views of the release 1.1 ECO layout, and HANDOFF_FLOW = build/flow
+# gives release 1.0's. The 125 MHz grade's views follow in a folder of their
+# own. Its copy of the core clock's constraints states the grade's period and
+# uncertainty, since a reader of the views sets no environment.
+handoff:
+	$(call handoff_views,$(HANDOFF_FLOW),$(HANDOFF_DIR),)
+	$(call handoff_views,$(GRADE_FLOW_DIR),$(HANDOFF_GRADE_DIR),$(GRADE_ENV))
+	sed -i -e 's/^set core_period_ns .*/set core_period_ns      $(GRADE_PERIOD_NS)/' \
+	  -e 's/^set core_setup_unc_ns .*/set core_setup_unc_ns   $(GRADE_SETUP_UNCERTAINTY_NS)/' \
+	  $(HANDOFF_GRADE_DIR)/sdc/clocks_func.sdc
+	@grep -qx "set core_period_ns *$(GRADE_PERIOD_NS)" $(HANDOFF_GRADE_DIR)/sdc/clocks_func.sdc && \
+	  grep -qx "set core_setup_unc_ns *$(GRADE_SETUP_UNCERTAINTY_NS)" $(HANDOFF_GRADE_DIR)/sdc/clocks_func.sdc || \
+	  { echo "handoff: the grade's clocks_func.sdc does not set its core clock"; exit 1; }
+	@ls -l $(HANDOFF_DIR) $(HANDOFF_DIR)/sdc $(HANDOFF_GRADE_DIR) $(HANDOFF_GRADE_DIR)/sdc
 
 # Pad table of the integration notes, from the final DEF
 pinout:
