@@ -17,6 +17,9 @@ GRADE_PERIOD_NS            := 8.0
 GRADE_SETUP_UNCERTAINTY_NS := 0.24
 GRADE_ENV = CORE_PERIOD_NS=$(GRADE_PERIOD_NS) CORE_SETUP_UNCERTAINTY_NS=$(GRADE_SETUP_UNCERTAINTY_NS)
 
+# The tree builder's options of the grade, from tools/tools.mk
+GRADE_CTS_TOOL_ARGS ?= $(CTS_TOOL_ARGS)
+
 .PHONY: grade-src grade-synth grade-place grade-flow-checks grade-equiv grade-early grade-check-floorplan \
         grade-layout grade-gds grade-bench grade-mutants grade-coverage grade-own-checks grade-fill-timing
 
@@ -26,14 +29,23 @@ grade-synth: $(GRADE_NETLIST)
 # ----------------------------------------------------------------------------
 # Content stamps
 # ----------------------------------------------------------------------------
-# The clock settings are stamped like a file, so a new period reruns the
-# sources, the synthesis and the grade's layout from its floorplan on.
-$(GRADE_STAMPS)/clock.sha: FORCE
+# The clock settings and the tree builder's options are stamped like files,
+# so a new period reruns the sources, the synthesis and the grade's layout
+# from its floorplan on, and new options rerun it from the clock tree on.
+define value_stamp
 	@mkdir -p $(dir $@)
-	@echo "$(GRADE_ENV)" | sha256sum > $@.new
+	@echo "$(1)" | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+$(GRADE_STAMPS)/clock.sha: FORCE
+	$(call value_stamp,$(GRADE_ENV))
+
+$(GRADE_STAMPS)/tree.sha: FORCE
+	$(call value_stamp,$(GRADE_CTS_TOOL_ARGS))
 
 $(GRADE_STAMPS)/flow_sdc.sha: $(GRADE_STAMPS)/clock.sha
+$(GRADE_STAMPS)/cts.sha: $(GRADE_STAMPS)/tree.sha
 
 $(GRADE_STAMPS)/src.sha: $(GRADE_STAMPS)/clock.sha $(ECO_PATCHES) $(RTL_FILES) $(ECO_BENCH_SRC) design.json \
                          flow/eco_sources.py FORCE
@@ -62,7 +74,8 @@ $(GRADE_NETLIST): $(GRADE_SRC)/design.json $(GRADE_STAMPS)/clock.sha $(BUILD)/st
 # The netlist is given as old, so the inner make never rebuilds it, least of
 # all by the release 1.0 synthesis rule.
 GRADE_MAKE = $(GRADE_ENV) $(MAKE) FLOW_DIR=$(GRADE_FLOW_DIR) FLOW_NETLIST=$(GRADE_NETLIST) \
-             FLOW_STAMPS=$(GRADE_STAMPS) FLOW_SETTINGS=$(GRADE_SETTINGS) -o $(GRADE_NETLIST)
+             FLOW_STAMPS=$(GRADE_STAMPS) FLOW_SETTINGS=$(GRADE_SETTINGS) \
+             CTS_TOOL_ARGS="$(GRADE_CTS_TOOL_ARGS)" -o $(GRADE_NETLIST)
 
 grade-place: $(GRADE_NETLIST)
 	$(GRADE_MAKE) place
