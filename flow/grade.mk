@@ -136,9 +136,10 @@ grade-coverage: $(GRADE_SRC)/design.json
 # Own checks and fill timing of the grade's layout
 # ----------------------------------------------------------------------------
 # The scan chains are the grade's own, stitched in its placement, and the IR
-# hot spots read its whole sign-off run.
+# hot spots read its whole sign-off run. The grade's reset trees are reported
+# too.
 grade-own-checks: $(GRADE_FLOW_DIR)/6_final.odb
-	$(GRADE_MAKE) OWN_DIR=$(GRADE_OWN_DIR) IR_DIR=$(BUILD)/signoff/cachalot_125mhz/ir own-checks
+	$(GRADE_MAKE) OWN_DIR=$(GRADE_OWN_DIR) IR_DIR=$(BUILD)/signoff/cachalot_125mhz/ir own-checks reset-report
 
 grade-fill-timing: $(GRADE_GDS) $(GRADE_FLOW_DIR)/6_final_db.odb
 	$(GRADE_MAKE) FILL_TIMING_DIR=$(GRADE_DIR)/fill_timing FILL_TIMING_REPORT=$(GRADE_DIR)/fill_timing.rpt fill-timing

@@ -9,7 +9,7 @@ OWN_DIR       ?= $(or $(BUILD),build)/own_checks
 FINAL_NETLIST ?= $(FLOW_DIR)/6_final.v
 IR_DIR        ?= $(or $(BUILD),build)/signoff/cachalot/ir
 
-.PHONY: own-checks scan-shift xprop clock-check ir-hotspots
+.PHONY: own-checks scan-shift xprop clock-check ir-hotspots reset-report
 
 # The IR hot spots read the sign-off run's voltage files, so that target
 # comes after a whole sign-off run.
@@ -62,3 +62,15 @@ ir-hotspots:
 	@mkdir -p $(OWN_DIR)
 	$(PYTHON) tests/ir_hotspots_test.py
 	$(PYTHON) flow/ir_hotspots.py --dir $(IR_DIR) --report $(OWN_DIR)/ir_hotspots.rpt
+
+# ----------------------------------------------------------------------------
+# Depth, slew, delay and slack of each domain's reset tree in every mode
+# ----------------------------------------------------------------------------
+reset-report: $(FLOW_DIR)/6_final.odb
+	@mkdir -p $(OWN_DIR)/reset
+	FLOW_BUILD_DIR=$(abspath $(FLOW_DIR)) PNR_THREADS=$(PNR_THREADS) RESET_REPORT=$(abspath $(OWN_DIR))/reset/reset.rpt \
+	  $(PNR_CMD) -no_splash -log $(OWN_DIR)/reset/reset.log flow/reset_report.tcl > /dev/null || \
+	  (cat $(OWN_DIR)/reset/reset.rpt; tail -5 $(OWN_DIR)/reset/reset.log; exit 1)
+	@cat $(OWN_DIR)/reset/reset.rpt
+	FLOW_BUILD_DIR=$(abspath $(FLOW_DIR)) PNR_THREADS=$(PNR_THREADS) WORK_DIR=$(OWN_DIR)/reset_bad \
+	  FLOW_PNR="$(PNR_CMD) -no_splash" tests/reset_report_bad.sh
