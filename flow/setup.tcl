@@ -65,6 +65,21 @@ read_sdc $::env(FLOW_SDC)
 # ----------------------------------------------------------------------------
 source $platform_dir/setRC.tcl
 
+# A speed grade can size its cells for the metal fill still to come, by
+# timing its repairs on signal wires of more capacitance per length.
+set wire_cap_scale [flow_setting repair_wire_cap_scale 1.0]
+if {$wire_cap_scale != 1.0} {
+  set rc_file [open $platform_dir/setRC.tcl]
+  foreach line [split [read $rc_file] \n] {
+    if {[regexp {^set_layer_rc -layer (Metal[2-5]) -resistance (\S+) -capacitance (\S+)} $line -> layer resistance capacitance]} {
+      set_layer_rc -layer $layer -resistance $resistance -capacitance [expr {$capacitance * $wire_cap_scale}]
+    } elseif {[regexp {^set_wire_rc -signal -resistance (\S+) -capacitance (\S+)} $line -> resistance capacitance]} {
+      set_wire_rc -signal -resistance $resistance -capacitance [expr {$capacitance * $wire_cap_scale}]
+    }
+  }
+  close $rc_file
+}
+
 set_dont_use {
   sg13g2_IOPad*
   sg13g2_sighold sg13g2_lgcp_1 sg13g2_slgcp_1
