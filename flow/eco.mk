@@ -70,14 +70,16 @@ eco-gds: $(ECO_GDS) $(ECO_FLOW_DIR)/6_final_db.odb
 # The fill keeps clear of the clock trees and the reset distribution, whose
 # margins its capacitance used up on release 1.0 (runs/fill-timing-01.rst).
 # $(1) is the layout's folder
+# $(2) is an optional settings file of a speed grade
 define fill_keepout
-	KEEPOUT_DB=$(abspath $(1))/6_final_db.odb KEEPOUT_SPEF=$(abspath $(1))/6_final.spef \
+	FLOW_SETTINGS=$(if $(2),$(abspath $(2))) $(if $(2),$(GRADE_ENV)) KEEPOUT_DB=$(abspath $(1))/6_final_db.odb KEEPOUT_SPEF=$(abspath $(1))/6_final.spef \
 	KEEPOUT_SDC=$(abspath constraints/capture.sdc) KEEPOUT_FILE=$(abspath $@) \
 	  $(OPENROAD) -exit -no_splash -threads 4 flow/fill_keepout.tcl > $(1)/fill_keepout.log 2>&1 || \
 	  (tail -5 $(1)/fill_keepout.log; exit 1)
 	@tail -1 $(1)/fill_keepout.log
 endef
 
+# $(2) holds further options of the fill script
 define gds_with_keepout
 	$(LAYOUT_EDITOR) -zz -r flow/gds_merge.py -rd layout_def=$(abspath $(1))/6_final.def \
 	  -rd top=$(GDS_TOP) -rd output=$(abspath $(1))/6_merged.gds > $(1)/6_gds.log 2>&1
@@ -87,7 +89,7 @@ define gds_with_keepout
 	  -rd input=$(abspath $(1))/6_merged.gds -rd output=$(abspath $(1))/6_sealed.gds \
 	  >> $(1)/6_gds.log 2>&1
 	$(LAYOUT_EDITOR) -zz -r flow/metal_fill.py -rd input=$(abspath $(1))/6_sealed.gds \
-	  -rd keepout=$(abspath $(1))/fill_keepout.txt -rd output=$(abspath $@) >> $(1)/6_gds.log 2>&1
+	  -rd keepout=$(abspath $(1))/fill_keepout.txt $(2) -rd output=$(abspath $@) >> $(1)/6_gds.log 2>&1
 	@grep metal_fill $(1)/6_gds.log
 	$(LAYOUT_EDITOR) -zz -r flow/fill_density.py -rd input=$(abspath $@) \
 	  -rd output=$(abspath $(1))/6_fill_density.rpt >> $(1)/6_gds.log 2>&1

@@ -16,6 +16,19 @@ read_spef $::env(KEEPOUT_SPEF)
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
+# A speed grade's settings can widen the held paths from those of rst_n to
+# every setup path of a mode under a slack
+set ::flow_settings [dict create]
+if {[info exists ::env(FLOW_SETTINGS)] && $::env(FLOW_SETTINGS) ne ""} {
+  source $::env(FLOW_SETTINGS)
+}
+proc keepout_setting {name default} {
+  if {[dict exists $::flow_settings $name]} {
+    return [dict get $::flow_settings $name]
+  }
+  return $default
+}
+
 # ----------------------------------------------------------------------------
 # Held nets
 # ----------------------------------------------------------------------------
@@ -62,18 +75,29 @@ if {$reset_nets < 2} {
 }
 
 # Every net of the reset's timed paths in capture mode at the slow corner
-# with less than 2 ns of slack, which pass logic gates behind the buffers
+# with less than 2 ns of slack, which pass logic gates behind the buffers, or
+# of every setup path of the grade's mode under the grade's slack
 set ::clock_tree_built 1
-read_sdc $::env(KEEPOUT_SDC)
-set path_nets 0
-set timed [find_timing_paths -from [get_ports rst_n] -path_delay max -group_path_count 2000 \
-             -endpoint_path_count 1]
-if {![llength $timed]} {
-  error "fill_keepout: no timed path from rst_n"
+set path_slack [keepout_setting fill_keepout_slack_ns 2.0]
+set path_mode  [keepout_setting fill_keepout_mode ""]
+if {$path_mode eq ""} {
+  read_sdc $::env(KEEPOUT_SDC)
+  set path_source "reset"
+  set timed [find_timing_paths -from [get_ports rst_n] -path_delay max -group_path_count 2000 \
+               -endpoint_path_count 1]
+} else {
+  read_sdc [file join [file dirname [info script]] .. constraints $path_mode.sdc]
+  set path_source "$path_mode setup"
+  set timed [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 \
+               -slack_max [expr {$path_slack + 1.0}]]
 }
+if {![llength $timed]} {
+  error "fill_keepout: no timed $path_source path"
+}
+set path_nets 0
 set paths {}
 foreach path_end $timed {
-  if {[get_property $path_end slack] < 2.0} {
+  if {[get_property $path_end slack] < $path_slack} {
     lappend paths $path_end
   }
 }
@@ -86,8 +110,8 @@ foreach path_end $paths {
     if {$sta_net eq "NULL"} {
       continue
     }
-    set net [$block findNet [get_full_name $sta_net]]
-    if {$net eq "NULL"} {
+    set net [sta::sta_to_db_net $sta_net]
+    if {$net eq "NULL" || $net eq ""} {
       error "fill_keepout: no net [get_full_name $sta_net] in the database"
     }
     if {![dict exists $held [$net getName]]} {
@@ -96,7 +120,7 @@ foreach path_end $paths {
     }
   }
 }
-puts "fill_keepout: [llength $paths] reset paths under 2 ns of slack add $path_nets nets"
+puts "fill_keepout: [llength $paths] $path_source paths under $path_slack ns of slack add $path_nets nets"
 
 # ----------------------------------------------------------------------------
 # Wire boxes
@@ -129,4 +153,4 @@ close $out
 if {$boxes == 0} {
   error "fill_keepout: no wire shapes on the held nets"
 }
-puts "fill_keepout: [dict size $held] nets ($reset_nets in the reset distribution, $path_nets more on its paths), $boxes boxes"
+puts "fill_keepout: [dict size $held] nets ($reset_nets in the reset distribution, $path_nets more on the held paths), $boxes boxes"

@@ -100,11 +100,12 @@ $(GRADE_FLOW_DIR)/6_final.odb $(GRADE_FLOW_DIR)/6_final_db.odb: $(GRADE_NETLIST)
 
 # The fill keeps clear of the clock trees and the reset distribution, as on
 # the release 1.1 layout.
-$(GRADE_FLOW_DIR)/fill_keepout.txt: flow/fill_keepout.tcl $(GRADE_FLOW_DIR)/6_final_db.odb $(BUILD)/stamps/sdc.sha
-	$(call fill_keepout,$(GRADE_FLOW_DIR))
+$(GRADE_FLOW_DIR)/fill_keepout.txt: flow/fill_keepout.tcl $(GRADE_SETTINGS) $(GRADE_FLOW_DIR)/6_final_db.odb \
+                                    $(BUILD)/stamps/sdc.sha
+	$(call fill_keepout,$(GRADE_FLOW_DIR),$(GRADE_SETTINGS))
 
 $(GRADE_GDS): $(FLOW_STAMPS)/gds.sha $(GRADE_FLOW_DIR)/6_final.odb $(GRADE_FLOW_DIR)/fill_keepout.txt
-	$(call gds_with_keepout,$(GRADE_FLOW_DIR))
+	$(call gds_with_keepout,$(GRADE_FLOW_DIR),-rd keepout_top=1)
 
 endif
 
@@ -141,5 +142,10 @@ grade-coverage: $(GRADE_SRC)/design.json
 grade-own-checks: $(GRADE_FLOW_DIR)/6_final.odb
 	$(GRADE_MAKE) OWN_DIR=$(GRADE_OWN_DIR) IR_DIR=$(BUILD)/signoff/cachalot_125mhz/ir own-checks reset-report
 
+# The token hash's loop is the path that the fill slows most, so its ends are
+# timed with the fill even where the worst paths leave them out.
+GRADE_FILL_TIMING_ENDS := u_core.u_token_hash.pf_mask*/D
+
 grade-fill-timing: $(GRADE_GDS) $(GRADE_FLOW_DIR)/6_final_db.odb
-	$(GRADE_MAKE) FILL_TIMING_DIR=$(GRADE_DIR)/fill_timing FILL_TIMING_REPORT=$(GRADE_DIR)/fill_timing.rpt fill-timing
+	$(GRADE_MAKE) FILL_TIMING_DIR=$(GRADE_DIR)/fill_timing FILL_TIMING_REPORT=$(GRADE_DIR)/fill_timing.rpt \
+	  FILL_TIMING_SETUP_ENDS="$(GRADE_FILL_TIMING_ENDS)" fill-timing

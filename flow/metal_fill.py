@@ -1,7 +1,7 @@
 # ============================================================================
 # metal_fill.py - front-end, metal and top-metal fill
 # ============================================================================
-# Run as: klayout -zz -r flow/metal_fill.py -rd input=GDS -rd output=GDS [-rd keepout=FILE]
+# Run as: klayout -zz -r flow/metal_fill.py -rd input=GDS -rd output=GDS [-rd keepout=FILE [-rd keepout_top=1]]
 
 import sys
 import time
@@ -165,6 +165,8 @@ def lane_grid(piece):
 
 held = {name: pya.Region() for name, _, _, _ in METAL_LAYERS}
 keepout_file = globals().get("keepout")
+# The held Metal5 wires can also keep the TopMetal1 tiles off them (-rd keepout_top=1).
+hold_top = keepout_file and globals().get("keepout_top") == "1"
 if keepout_file:
     with open(keepout_file) as handle:
         for number, line in enumerate(handle, 1):
@@ -232,6 +234,8 @@ for name, layer, (width, height), gap, clearance in TOP_LAYERS:
     started = time.time()
     blocked = design_shapes(layer, False).sized(um(clearance))
     area = (inside - blocked).sized(-um(max(0.0, clearance - gap / 2.0)))
+    if name == "TopMetal1" and hold_top:
+        area -= held["Metal5"].sized(um(KEEPOUT_NEXT_LAYER))
     cell = layout.create_cell(f"fill_{name}_{width:g}x{height:g}")
     cell.shapes(layer_index(layer, FILL_DATATYPE)).insert(pya.Box(0, 0, um(width), um(height)))
     placed, _ = place_tiles(area, cell, width, height, gap)
