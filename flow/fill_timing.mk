@@ -9,6 +9,7 @@ FILL_TIMING_MODES   ?= func shift mbist capture
 FILL_TIMING_CORNERS ?= slow fast
 FILL_TIMING_PATHS   ?= 20
 FILL_TIMING_SDC_DIR ?= constraints
+FILL_TIMING_SETUP_ENDS ?=
 OPENROAD            ?= openroad
 PYTHON              ?= python3
 
@@ -29,6 +30,7 @@ $(FILL_TIMING_DIR)/%/rows.txt: FORCE
 	FLOW_BUILD_DIR=$(abspath $(FLOW_DIR)) FILL_TIMING_DIR=$(abspath $(FILL_TIMING_DIR)) \
 	FILL_TIMING_MODE=$(firstword $(subst _, ,$*)) FILL_TIMING_CORNER=$(lastword $(subst _, ,$*)) \
 	FILL_TIMING_PATHS=$(FILL_TIMING_PATHS) FILL_TIMING_SDC_DIR=$(abspath $(FILL_TIMING_SDC_DIR)) \
+	FILL_TIMING_SETUP_ENDS="$(FILL_TIMING_SETUP_ENDS)" \
 	GDS_TOP=$(or $(GDS_TOP),cachalot_chip) PYTHON=$(PYTHON) \
 	  $(OPENROAD) -exit -no_splash -threads 4 flow/fill_timing.tcl > $(FILL_TIMING_DIR)/$*.log 2>&1 || \
 	  { tail -5 $(FILL_TIMING_DIR)/$*.log; exit 1; }

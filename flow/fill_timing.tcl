@@ -232,52 +232,75 @@ proc path_nets {pins} {
 # along its branch to the loaded path's pin, because its driver's delay is
 # common to both. The path objects are read out at once, since the next
 # search frees them.
+proc record_path {path_end check delay index} {
+  global records
+  set start [get_property $path_end startpoint]
+  set end   [get_property $path_end endpoint]
+  set launch_pins [lreverse [[$path_end path] pins]]
+  set capture_path [$path_end target_clk_path]
+  set capture_pins [expr {$capture_path eq "NULL" ? {} : [lreverse [$capture_path pins]]}]
+
+  set split [lsearch -exact $launch_pins $start]
+  set launch_nets  [path_nets [lrange $launch_pins 0 [expr {$split - 1}]]]
+  set data_nets    [dict remove [path_nets [lrange $launch_pins $split end]] {*}[dict keys $launch_nets]]
+  set capture_nets [path_nets $capture_pins]
+
+  set loaded [dict create]
+  if {$check eq "setup"} {
+    dict for {name entry} $data_nets {
+      dict set loaded $name [list [lindex $entry 0] -]
+    }
+    set own $launch_nets
+    set other $capture_nets
+  } else {
+    set own $capture_nets
+    set other $launch_nets
+  }
+  dict for {name entry} $own {
+    lassign $entry net sink
+    if {![dict exists $other $name]} {
+      dict set loaded $name [list $net -]
+    } elseif {[lindex [dict get $other $name] 1] ne $sink} {
+      dict set loaded $name [list $net $sink]
+    }
+  }
+
+  lappend records [dict create check $check delay $delay case ${check}_$index \
+                     slack [get_property $path_end slack] start $start end $end loaded $loaded]
+  return [get_full_name $end]
+}
+
 set started [clock seconds]
 set records {}
 foreach {check delay} {setup max hold min} {
   set index 0
+  set timed_ends [dict create]
   foreach path_end [find_timing_paths -path_delay $delay -group_path_count $path_count \
                       -endpoint_path_count 1 -sort_by_slack] {
     if {$index == $path_count} {
       break
     }
-    set start [get_property $path_end startpoint]
-    set end   [get_property $path_end endpoint]
-    set launch_pins [lreverse [[$path_end path] pins]]
-    set capture_path [$path_end target_clk_path]
-    set capture_pins [expr {$capture_path eq "NULL" ? {} : [lreverse [$capture_path pins]]}]
-
-    set split [lsearch -exact $launch_pins $start]
-    set launch_nets  [path_nets [lrange $launch_pins 0 [expr {$split - 1}]]]
-    set data_nets    [dict remove [path_nets [lrange $launch_pins $split end]] {*}[dict keys $launch_nets]]
-    set capture_nets [path_nets $capture_pins]
-
-    set loaded [dict create]
-    if {$check eq "setup"} {
-      dict for {name entry} $data_nets {
-        dict set loaded $name [list [lindex $entry 0] -]
-      }
-      set own $launch_nets
-      set other $capture_nets
-    } else {
-      set own $capture_nets
-      set other $launch_nets
-    }
-    dict for {name entry} $own {
-      lassign $entry net sink
-      if {![dict exists $other $name]} {
-        dict set loaded $name [list $net -]
-      } elseif {[lindex [dict get $other $name] 1] ne $sink} {
-        dict set loaded $name [list $net $sink]
-      }
-    }
-
-    lappend records [dict create check $check delay $delay case ${check}_$index \
-                       slack [get_property $path_end slack] start $start end $end loaded $loaded]
+    dict set timed_ends [record_path $path_end $check $delay $index] 1
     incr index
   }
   if {$index == 0} {
     error "fill timing: no $check path in mode $mode at the $corner corner"
+  }
+
+  # Endpoints named for setup (FILL_TIMING_SETUP_ENDS, pin patterns) are
+  # timed too, each by its worst path, where the worst paths left them out.
+  if {$check eq "setup" && [info exists ::env(FILL_TIMING_SETUP_ENDS)] && $::env(FILL_TIMING_SETUP_ENDS) ne ""} {
+    set named [get_pins -hierarchical $::env(FILL_TIMING_SETUP_ENDS)]
+    if {![llength $named]} {
+      error "fill timing: no pin matches $::env(FILL_TIMING_SETUP_ENDS)"
+    }
+    foreach path_end [find_timing_paths -path_delay max -to $named -group_path_count [llength $named] \
+                        -endpoint_path_count 1 -sort_by_slack] {
+      if {![dict exists $timed_ends [get_full_name [get_property $path_end endpoint]]]} {
+        record_path $path_end $check $delay $index
+        incr index
+      }
+    }
   }
 }
 puts "fill timing: [llength $records] paths found in [expr {[clock seconds] - $started}] s"
