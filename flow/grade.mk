@@ -94,8 +94,12 @@ grade-layout: $(GRADE_FLOW_DIR)/6_final.odb
 grade-gds:    $(GRADE_GDS) $(GRADE_FLOW_DIR)/6_final_db.odb
 
 # The inner make rewrites a file only when its stage reruns, so the dates
-# seen here change only then.
-$(GRADE_FLOW_DIR)/6_final.odb $(GRADE_FLOW_DIR)/6_final_db.odb: $(GRADE_NETLIST) FORCE
+# seen here change only then. The database waits for the final layout, so
+# that two inner makes never share the stamps under make -j.
+$(GRADE_FLOW_DIR)/6_final.odb: $(GRADE_NETLIST) FORCE
+	$(GRADE_MAKE) $@
+
+$(GRADE_FLOW_DIR)/6_final_db.odb: $(GRADE_FLOW_DIR)/6_final.odb FORCE
 	$(GRADE_MAKE) $@
 
 # The fill keeps clear of the clock trees and the reset distribution, as on
