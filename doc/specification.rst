@@ -21,7 +21,8 @@ current and the next frame in two hash tables, and writes a record for each
 word end into an on-chip lattice that the host drains through the register
 ring.
 
-The core runs at 115 MHz, holds about 34,000 logic cells (section 2.1) and
+The core runs at 115 MHz, or at 125 MHz in the speed grade of release 1.2,
+holds about 34,000 logic cells (section 2.1) and
 eleven SRAM macros, and sits in a ring of 83 pads. The chip is one physical level named
 ``cachalot``. The top module ``cachalot_chip`` contains the pads and the core
 instance ``u_core`` of ``cachalot_core``. A flat layout is used because a
@@ -495,6 +496,12 @@ Clock         Pad                           Period              Registers
 ``port_clk``  south edge, second pad        20 ns (50 MHz)      bus capture, request outputs, port side of FIFOs
 ``ring_clk``  west edge                     100 ns (10 MHz)     register ring shift register, ``CONTROL``, irq
 ============  ============================  ==================  ================================================
+
+The 125 MHz speed grade has the same function, pins and cycle counts, with
+``core_clk`` at 8.0 ns in func and mbist. Its register-to-register budget is
+7.76 ns (8.0 ns less 0.24 ns), and the SRAM read paths gain from the macros'
+clock pins being clocked 0.2 ns ahead of the registers. Times that follow from
+core cycles are 8% shorter, and every other budget holds for both.
 
 Clock gates are ``sg13g2_slgcp_1`` cells with the test enable on ``scan_en``,
 one for each group of registers with a common enable.

@@ -1,6 +1,6 @@
-=======================================================
+========================================================
 grade-01 - release 1.0 recipe at 8.0 ns, SRAM reads bind
-=======================================================
+========================================================
 
 1. Run
 ======
@@ -36,18 +36,18 @@ the slow corner). The ends within 0.4 ns of failing are grouped by their
 start and end registers in the table below. All but three groups start at
 an SRAM's read data.
 
-====================================================  =========  =====
-Start, end                                            Worst, ns  Ends
-====================================================  =========  =====
-``u_lattice1`` to ``u_mbist.lattice1_capture_q``      +0.122     48
-``u_lattice1`` to ``u_frame_seq.cap1_q``              +0.154     41
-``u_lattice0`` to ``u_mbist.lattice0_capture_q``      +0.188     50
-``u_state_cache`` to ``u_mbist.state_cache_capture_q``  +0.206   28
-``score1_row_q`` to ``u_reg_ring.g_counter``          +0.209     1
-``u_score1`` to ``u_mbist.score1_capture_q``          +0.229     23
-``u_state_cache`` to ``u_arc_fetch.sc_q``             +0.248     28
-``u_token_hash.group_pending`` to ``pf_mask``         +0.306     3
-====================================================  =========  =====
+======================================================  =========  =====
+Start, end                                              Worst, ns  Ends
+======================================================  =========  =====
+``u_lattice1`` to ``u_mbist.lattice1_capture_q``        +0.122     48
+``u_lattice1`` to ``u_frame_seq.cap1_q``                +0.154     41
+``u_lattice0`` to ``u_mbist.lattice0_capture_q``        +0.188     50
+``u_state_cache`` to ``u_mbist.state_cache_capture_q``  +0.206     28
+``score1_row_q`` to ``u_reg_ring.g_counter``            +0.209     1
+``u_score1`` to ``u_mbist.score1_capture_q``            +0.229     23
+``u_state_cache`` to ``u_arc_fetch.sc_q``               +0.248     28
+``u_token_hash.group_pending`` to ``pf_mask``           +0.306     3
+======================================================  =========  =====
 
 3. Diagnosis
 ============

@@ -43,15 +43,15 @@ groups were logic in the token hash and the max-plus unit (+0.434 ns). The
 advance was then worth less than its skew, and 0.20 ns was kept. In that
 layout the worst groups after routing are listed below.
 
-====================================================  =========  =====
-Start, end                                            Worst, ns  Ends
-====================================================  =========  =====
-``u_token_hash.group_pending`` to ``pf_mask``         +0.468     8
-``u_hash0_lo`` to ``u_token_hash.cap0_key``           +0.504     16
-``u_overflow.next_score`` to ``u_overflow.upd_beat``  +0.509     15
-``u_token_hash.issue_ptr`` to ``u_max_plus.read_sum`` +0.530     2
-``u_hash0_hi`` to ``u_mbist.hash0_hi_capture_q``      +0.537     32
-====================================================  =========  =====
+======================================================  =========  =====
+Start, end                                              Worst, ns  Ends
+======================================================  =========  =====
+``u_token_hash.group_pending`` to ``pf_mask``           +0.468     8
+``u_hash0_lo`` to ``u_token_hash.cap0_key``             +0.504     16
+``u_overflow.next_score`` to ``u_overflow.upd_beat``    +0.509     15
+``u_token_hash.issue_ptr`` to ``u_max_plus.read_sum``   +0.530     2
+``u_hash0_hi`` to ``u_mbist.hash0_hi_capture_q``        +0.537     32
+======================================================  =========  =====
 
 The token hash's loop now binds. Its gates take 4.6 ns between the
 ``group_pending`` register and ``pf_mask``. On the eight worst of these

@@ -46,7 +46,7 @@ Repair effort high or top                              not timed       worst +0.
 ``pf_mask``/``pf_group`` clocked 0.25 to 0.30 ns late  not timed       loop +0.28 to +0.41
 ``group_pending`` clocked 0.25 ns early                not timed       loop +0.48
 No sizing down in repair                               not timed       loop +0.44, +0.47
-Repairs on wires of 1.3 or 1.6 times the capacitance  see below       loop +0.833, +1.035 routed
+Repairs on wires of 1.3 or 1.6 times the capacitance   see below       loop +0.833, +1.035 routed
 =====================================================  ==============  =================================
 
 The skew trials moved the edges as asked (the launch 0.1 to 0.25 ns earlier

@@ -8,7 +8,7 @@ is named; hold is the worst hold slack over both corners. A dash marks a
 figure that the stage does not give. Each run has a record of the same name
 in this folder, but eco-record, which ``eco-01.rst`` describes.
 ``signoff.csv`` holds the figures that the sign-off's ``--record`` wrote for
-its check ``record`` in run release-1.1, for both configurations.
+its check ``record`` in run release-1.2, for all three configurations.
 
 .. list-table::
    :header-rows: 1
@@ -170,3 +170,72 @@ its check ``record`` in run release-1.1, for both configurations.
      - 0
      - 0 (extra rules: 0)
      - core 4.61 mm2, die 8.96 mm2, 79.5 mW
+   * - grade-01
+     - baad264
+     - 125 MHz grade with the release 1.0 recipe, after the clock tree (flow
+       timing): SRAM reads bind
+     - +0.122
+     - 0
+     - +0.099
+     - -
+     - -
+     - 36,119 cells synthesized
+   * - grade-02
+     - 5a88463
+     - SRAM clock pins 0.30 ns early, routed; sign-off slack and clocks only
+       (g1-slack)
+     - +0.550
+     - 0
+     - +0.093
+     - -
+     - -
+     - skew 0.53 ns
+   * - grade-03
+     - 900e4e2
+     - planned reset trees, routed; sign-off slack only (g2-slack)
+     - +0.489
+     - 0
+     - +0.095
+     - -
+     - -
+     - skew 0.55 ns
+   * - grade-04
+     - 3d82bff
+     - read registers at the SRAM pins, advance 0.20 ns, routed; sign-off
+       slack, clocks and electrical (g3-slack)
+     - +0.459
+     - 0
+     - +0.079
+     - -
+     - -
+     - skew 0.41 ns
+   * - grade-05
+     - b9b97c1
+     - fill variants and loop trials; repairs on 1.6 times the wire
+       capacitance, routed (flow timing) and filled
+     - +0.492
+     - 0
+     - +0.083
+     - -
+     - -
+     - drawn-fill estimate +0.459 (func)
+   * - fill-timing-02
+     - 2bff50b
+     - worst paths and the loop's ends with the fill's capacitance, 125 MHz
+       grade
+     - +0.439 (func, drawn fill)
+     - -
+     - +0.082 (fast, drawn fill)
+     - -
+     - -
+     - lowest density window 25.8%
+   * - release-1.2
+     - 2bff50b
+     - make signoff --record (1.0, ECO and grade), the grade's release run
+       (--release) from a clean checkout: SIGNOFF PASS for all three
+     - +0.490 (grade, 8.0 ns)
+     - 0
+     - +0.065 (grade)
+     - 0 (107 tracks over the adjusted capacity, grade)
+     - 0
+     - core 4.61 mm2, die 8.96 mm2, 88.3 mW (grade)

@@ -16,6 +16,23 @@ cachalot,setup_slack_ns,0.301496
 cachalot,synth_cells,35755
 cachalot,timed_endpoints,89730
 cachalot,wire_length_um,3.80658e+06
+cachalot_125mhz,bench_arcs_per_cycle,1
+cachalot_125mhz,bench_cycles,43339
+cachalot_125mhz,bench_virus_busy_from_ns,243774
+cachalot_125mhz,bench_virus_busy_to_ns,247723
+cachalot_125mhz,cell_area_um2,938136
+cachalot_125mhz,core_area_um2,4.60978e+06
+cachalot_125mhz,die_area_um2,8.9626e+06
+cachalot_125mhz,excepted_endpoints,17108
+cachalot_125mhz,exceptions,19
+cachalot_125mhz,hold_slack_ns,0.064807
+cachalot_125mhz,max_delays_ns,28
+cachalot_125mhz,period_ns,8
+cachalot_125mhz,power_mw,88.2748
+cachalot_125mhz,setup_slack_ns,0.489583
+cachalot_125mhz,synth_cells,36092
+cachalot_125mhz,timed_endpoints,89730
+cachalot_125mhz,wire_length_um,3.8611e+06
 cachalot_eco1,bench_arcs_per_cycle,1
 cachalot_eco1,bench_cycles,42026
 cachalot_eco1,bench_virus_busy_from_ns,262494
