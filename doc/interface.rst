@@ -220,7 +220,7 @@ in the following table.
 =========  ================  ======  ============  ==================================================
 Address    Name              Access  Reset         Content
 =========  ================  ======  ============  ==================================================
-0x00       ID                RO      0xCA0C0001    device identifier
+0x00       ID                RO      0xCA0C0001    device identifier, revision number in bits 7:0
 0x01       CONTROL           RW      0x0           soft resets, ring domain
 0x02       STATUS            RO/W1C  0x0           events and state
 0x03       ERRORS            W1C     0x0           latched errors
@@ -252,6 +252,10 @@ Address    Name              Access  Reset         Content
 0x38       BIST_CTRL         RW      0x0           BIST start, bit 0
 0x39       BIST_STATUS       RO      0x0           BIST result
 =========  ================  ======  ============  ==================================================
+
+Bits 7:0 of ``ID`` are the revision number, 0x01 in every release so far. On
+the 125 MHz base of release 1.3 they come from tie cells, so a later revision
+can change them in the metal layers alone, and bits 31:8 stay 0xCA0C00.
 
 Counters and status
 -------------------

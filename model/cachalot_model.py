@@ -51,7 +51,10 @@ REGISTERS = {
     "LAT_HI": 0x34, "BIST_CTRL": 0x38, "BIST_STATUS": 0x39,
 }
 REGISTER_NAMES = {address: name for name, address in REGISTERS.items()}
-CHIP_ID = 0xCA0C0001
+# ID: fixed upper 24 bits and the revision number, metal-programmable on 1.3
+CHIP_ID_BASE = 0xCA0C00
+REVISION = 0x01
+CHIP_ID = (CHIP_ID_BASE << 8) | REVISION
 
 STATUS_FRAME_DONE = 1 << 0
 STATUS_UTT_DONE = 1 << 1
