@@ -795,6 +795,78 @@ holds 23 pads of 80 um between two 180 um corner cells, 2,200 um in all, which
 fits in the 2,714 um between the seal-ring offsets. The die is therefore set by
 the core and not by the pads.
 
+Spare cells
+-----------
+
+The 125 MHz base of release 1.3 carries groups of spare cells, so that a
+later fix can be made in Metal1 and above only, on the same base layers. A
+metal-only fix adds a few gates and buffers beside the logic that it changes.
+The fix of the BIST-start race (run eco-01) needed one ``sg13g2_nor2b_1``
+that gates the idle decode, which a spare NOR2 and inverter replace. Other
+likely fixes gate an enable, add an OR term to a condition, select between two
+values, invert a polarity, compare a bit, drive a rerouted net, or delay a
+signal by a cycle.
+
+The design's own mix sets the kinds. Of the 28,017 cells of the base's
+synthesis without buffers and inverters, the most frequent gates are AND-OR
+inverters (``a22oi`` 5,863, ``a21oi`` 786), the OR-AND inverter ``o21ai``
+(3,291), 2-input NANDs (3,265 with ``nand2b``) and NORs (1,458 with
+``nor2b``), beside 6,351 inverters and 8,517 flops. Every group holds the
+cells of the following table.
+
+=====================  =====  =========================================================
+Cell                   Count  Use in a fix
+=====================  =====  =========================================================
+``sg13g2_inv_1``       2      polarity, and the second half of an AND or OR
+``sg13g2_nand2_1``     2      gating an enable, the most frequent 2-input gate
+``sg13g2_nor2_1``      1      the race fix's gate, an OR term with an inverter
+``sg13g2_a21oi_1``     1      AND-OR term of a condition
+``sg13g2_o21ai_1``     1      OR-AND term, the most frequent complex gate
+``sg13g2_mux2_1``      1      selecting between two values
+``sg13g2_xor2_1``      1      comparing or toggling a bit
+``sg13g2_buf_4``       1      driving a rerouted or longer net
+``sg13g2_dfrbpq_1``    1      one cycle of delay, or a new state bit
+``sg13g2_tielo``       2      inputs held low
+``sg13g2_tiehi``       1      the flop's reset and the remaining inputs held high
+=====================  =====  =========================================================
+
+A group takes 168.7 um2 in two abutting rows, 22.6 um wide. Inputs are tied
+to the group's own tie cells, at most eight loads each, and outputs are open.
+The flop is a plain flop, so a fix that uses it leaves the eight scan chains
+and their lengths as the tester knows them. Its clock pin is on the core clock
+tree, so it is a timed endpoint and the tree's load does not change when it is
+used. Gates and tie cells are fixed and kept from repair, and the flop is
+fixed but left free for the clock tree builder.
+
+Every standard cell lies within 100 um of the centre of a complete group. The
+floorplan places the groups on the rows outside the macro keep-outs, clear of
+the rows in front of each SRAM's data pins that hold the read registers
+(four rows, plus one) and of a 15 um corridor along the core clock trunk. The
+places nearest a triangular lattice of 95 um reach come first, and a greedy
+cover then takes the places that bring the most row points (every 8 um along
+every row) within 95 um, until none is left, so that cells off the sampled
+points stay within 100 um. The narrow strips between the backs of rows 2 and
+3, beside the state cache and along the core edges need groups of their own.
+This gives 205 groups, 34,592 um2 of spare cells, 3.9% of the placed logic's
+0.88 mm2, and 52.1% at global placement (run spare-03).
+
+Each spare cell is named ``spare_x<X>_y<Y>_<kind>_<n>``, where X and Y are
+the group's lower-left corner in whole um (four digits), kind is one of
+``inv``, ``nand2``, ``nor2``, ``a21oi``, ``o21ai``, ``mux2``, ``xor2``,
+``buf4``, ``dff``, ``tielo`` and ``tiehi``, and n counts from 0. A script
+finds the nearest spare of a kind from the names alone.
+
+Revision ties
+-------------
+
+The low byte of ``ID`` is the revision number, 0x01 on release 1.3. Each of
+its eight bits comes from a pair of a tie-high and a tie-low cell, both kept,
+and the bit's net is on the cell that gives 0x01. The layout places the eight
+pairs side by side in a block of two rows near the logic that reads them and
+fixes them there. A new revision moves a bit's net to the other cell of its
+pair, which changes Metal1 and the layers above only. The upper 24 bits of
+``ID`` stay 0xCA0C00.
+
 Clock trees
 ===========
 

@@ -441,4 +441,12 @@ if {[flow_setting read_registers_at_pins 0]} {
   puts "floorplan: $placed_registers read-data registers placed at their SRAM pins"
 }
 
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+if {[flow_setting spare_cells 0]} {
+  source $flow_dir/spare_cells.tcl
+  spare_place_groups
+}
+
 write_stage 2_floorplan

@@ -41,13 +41,13 @@ $(FLOW_STAMPS)/netlist.sha: $(FLOW_NETLIST) FORCE
 $(FLOW_STAMPS)/flow_sdc.sha: $(FLOW_SDC) $(wildcard constraints/*.sdc) FORCE
 	$(content_stamp)
 
-$(FLOW_STAMPS)/floorplan.sha: flow/floorplan.tcl $(FLOW_COMMON) FORCE
+$(FLOW_STAMPS)/floorplan.sha: flow/floorplan.tcl flow/spare_cells.tcl $(FLOW_COMMON) FORCE
 	$(content_stamp)
 
 $(FLOW_STAMPS)/pdn.sha: flow/pdn.tcl $(FLOW_COMMON) FORCE
 	$(content_stamp)
 
-$(FLOW_STAMPS)/place.sha: flow/place.tcl flow/reset_tree.tcl $(FLOW_COMMON) FORCE
+$(FLOW_STAMPS)/place.sha: flow/place.tcl flow/reset_tree.tcl flow/spare_cells.tcl $(FLOW_COMMON) FORCE
 	$(content_stamp)
 
 $(FLOW_STAMPS)/layout_image.sha: flow/layout_image.tcl FORCE

@@ -94,6 +94,12 @@ if {$step eq "scan"} {
   scan_stitch_chains $scan_in $scan_out
   scan_enable_tree [pad_core_net scan_en] sg13g2_buf_4 8
 
+  # Revision tie pairs beside each other, near the logic that reads them
+  if {[flow_setting revision_pairs 0]} {
+    source $flow_dir/spare_cells.tcl
+    revision_place_pairs
+  }
+
   # The enable buffers are made in the database, outside the resizer, so
   # their supply pins are joined here.
   global_connect
