@@ -219,9 +219,23 @@ for name, layer, piece, over_blocks in METAL_LAYERS:
               + fill.separation_check(design, um(METAL_CLEARANCE) - 1).polygons())
     fill = fill.not_interacting(faulty)
 
-    faults = (fill.width_check(um(METAL_MIN_WIDTH)).count(), fill.space_check(um(METAL_MIN_SPACE)).count(),
-              fill.separation_check(design, um(METAL_CLEARANCE) - 1).count(),
-              0 if (fill ^ fill.snapped(um(GRID_UM), um(GRID_UM))).is_empty() else 1)
+    def fill_faults(fill):
+        return (fill.width_check(um(METAL_MIN_WIDTH)).count(), fill.space_check(um(METAL_MIN_SPACE)).count(),
+                fill.separation_check(design, um(METAL_CLEARANCE) - 1).count(),
+                0 if (fill ^ fill.snapped(um(GRID_UM), um(GRID_UM))).is_empty() else 1)
+
+    # A fault whose marker has no area, such as two corners that meet, is
+    # not seen to touch its piece, so such pieces are found again by a
+    # marker grown by a grid step.
+    faults = fill_faults(fill)
+    if any(faults):
+        grown = (fill.width_check(um(METAL_MIN_WIDTH)).polygons(um(GRID_UM))
+                 + fill.space_check(um(METAL_MIN_SPACE)).polygons(um(GRID_UM))
+                 + fill.separation_check(design, um(METAL_CLEARANCE) - 1).polygons(um(GRID_UM)))
+        before = fill.count()
+        fill = fill.not_interacting(grown)
+        print(f"metal_fill: {name} lost {before - fill.count()} pieces at faults without area")
+        faults = fill_faults(fill)
     if any(faults):
         print(f"metal_fill: {name} fill has {faults[0]} narrow parts, {faults[1]} close pairs, "
               f"{faults[2]} parts close to the design's own shapes and {faults[3]} off-grid parts")
