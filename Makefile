@@ -27,7 +27,7 @@ FLOW_DIR  := $(BUILD)/flow
 all: place
 
 help:
-	@echo "make test       the CI test: function checks of 1.0, the ECO and the 125 MHz grade, flows to placement, equivalence, early sign-off, floorplan checks"
+	@echo "make test       the CI test: function checks of 1.0, the ECO, the 125 MHz grade and the spare-cell base, flows to placement, equivalence, early sign-off, floorplan checks"
 	@echo "make bench      signoff's function checks (lock, design, bench)"
 	@echo "make mutants    the function checks and the mutants"
 	@echo "make synth      synthesis of cachalot_chip"
@@ -35,11 +35,11 @@ help:
 	@echo "make flow-checks constraints, macros and supplies of the placed design"
 	@echo "make equiv      equivalence of the placed netlist with the RTL"
 	@echo "make early      signoff --early on the placed DEF"
-	@echo "make signoff    the whole sign-off runs of release 1.0, the release 1.1 ECO and the 125 MHz grade"
+	@echo "make signoff    the whole sign-off runs of release 1.0, the release 1.1 ECO, the 125 MHz grade and the spare-cell base"
 	@echo "make eco-layout the release 1.1 ECO on the release 1.0 layout"
 	@echo "make eco-gds    the GDS of the ECO layout"
 	@echo "make eco-mutants the ECO's function checks and mutants"
-	@echo "make handoff    the hand-off views of the ECO layout in build/handoff, and of the 125 MHz grade in build/handoff/125mhz"
+	@echo "make handoff    the hand-off views of the ECO layout in build/handoff, of the 125 MHz grade in build/handoff/125mhz and of the spare-cell base in build/handoff/125mhz_spare"
 	@echo "make pinout     the pad table of doc/integration.rst, from the final DEF"
 	@echo "make grade-bench        the 125 MHz grade's function checks, at 8.0 ns"
 	@echo "make grade-mutants      the grade's function checks and mutants"
@@ -54,6 +54,18 @@ help:
 	@echo "make grade-gds          the grade's filled GDS and sign-off database"
 	@echo "make grade-own-checks   scan shift, reset X, clock and IR hot spots of the grade"
 	@echo "make grade-fill-timing  the grade's worst paths with the metal fill's capacitance"
+	@echo "make spare-bench        function checks of the 125 MHz spare-cell base, at 8.0 ns"
+	@echo "make spare-mutants      the base's function checks and mutants"
+	@echo "make spare-coverage     the base's coverage"
+	@echo "make spare-place        the base's floorplan with spare groups, scan and placement"
+	@echo "make spare-flow-checks  constraints, macros and supplies of the base's placed design"
+	@echo "make spare-equiv        equivalence of the base's placed netlist with its RTL"
+	@echo "make spare-early        signoff --early on the base's placed DEF"
+	@echo "make spare-check-floorplan the floorplan, scan and spare-cell checks of the base"
+	@echo "make spare-layout       the base's clock tree, routing and final layout"
+	@echo "make spare-gds          the base's filled GDS and sign-off database"
+	@echo "make spare-own-checks   scan shift, reset X, clock, IR hot spots, reset and spare checks of the base"
+	@echo "make spare-map          the spare-cell map of the base's final layout"
 
 # ----------------------------------------------------------------------------
 # Content stamps: a stage reruns when the content of its inputs changes
@@ -115,6 +127,7 @@ include flow/eco.mk
 include flow/eco_layout.mk
 include flow/fill_timing.mk
 include flow/grade.mk
+include flow/spare.mk
 
 # ----------------------------------------------------------------------------
 # Equivalence and early sign-off of the placed design
@@ -132,7 +145,8 @@ early: $(FLOW_DIR)/3_detail_place.odb
 # CI
 # ----------------------------------------------------------------------------
 test: model-test mutants coverage eco-mutants eco-coverage place flow-checks equiv early check-floorplan \
-      grade-bench grade-place grade-flow-checks grade-early grade-equiv grade-check-floorplan
+      grade-bench grade-place grade-flow-checks grade-early grade-equiv grade-check-floorplan \
+      spare-bench spare-place spare-flow-checks spare-early spare-equiv spare-check-floorplan
 
 # ----------------------------------------------------------------------------
 # Whole sign-off, from the layout to GDS
@@ -149,6 +163,7 @@ $(FLOW_DIR)/6_final_db.odb: $(FLOW_DIR)/6_final.odb flow/export_db.tcl
 HANDOFF_DIR       := $(BUILD)/handoff
 HANDOFF_FLOW      ?= $(ECO_FLOW_DIR)
 HANDOFF_GRADE_DIR := $(HANDOFF_DIR)/125mhz
+HANDOFF_SPARE_DIR := $(HANDOFF_DIR)/125mhz_spare
 HANDOFF_CORNERS   := slow typ fast
 HANDOFF_SDC       := $(filter-out $(FLOW_SDC),$(wildcard constraints/*.sdc))
 HANDOFF_FILES     := 6_final.odb 6_final.def 6_final_db.odb $(GDS_TOP).gds
@@ -182,7 +197,8 @@ endef
 
 # The views of the release 1.1 ECO layout, and HANDOFF_FLOW = build/flow
 # gives release 1.0's. The 125 MHz grade's views follow in a folder of their
-# own. Its copy of the core clock's constraints states the grade's period and
+# own, and those of the spare-cell base with its spare-cell map in a third.
+# Their copies of the core clock's constraints state the 125 MHz period and
 # uncertainty, since a reader of the views sets no environment.
 handoff:
 	$(call handoff_views,$(HANDOFF_FLOW),$(HANDOFF_DIR),)
@@ -193,7 +209,15 @@ handoff:
 	@grep -qx "set core_period_ns *$(GRADE_PERIOD_NS)" $(HANDOFF_GRADE_DIR)/sdc/clocks_func.sdc && \
 	  grep -qx "set core_setup_unc_ns *$(GRADE_SETUP_UNCERTAINTY_NS)" $(HANDOFF_GRADE_DIR)/sdc/clocks_func.sdc || \
 	  { echo "handoff: the grade's clocks_func.sdc does not set its core clock"; exit 1; }
-	@ls -l $(HANDOFF_DIR) $(HANDOFF_DIR)/sdc $(HANDOFF_GRADE_DIR) $(HANDOFF_GRADE_DIR)/sdc
+	$(call handoff_views,$(SPARE_FLOW_DIR),$(HANDOFF_SPARE_DIR),$(GRADE_ENV))
+	sed -i -e 's/^set core_period_ns .*/set core_period_ns      $(GRADE_PERIOD_NS)/' \
+	  -e 's/^set core_setup_unc_ns .*/set core_setup_unc_ns   $(GRADE_SETUP_UNCERTAINTY_NS)/' \
+	  $(HANDOFF_SPARE_DIR)/sdc/clocks_func.sdc
+	@grep -qx "set core_period_ns *$(GRADE_PERIOD_NS)" $(HANDOFF_SPARE_DIR)/sdc/clocks_func.sdc || \
+	  { echo "handoff: the base's clocks_func.sdc does not set its core clock"; exit 1; }
+	$(PYTHON) flow/spare_map.py --def $(SPARE_FLOW_DIR)/6_final.def --map $(HANDOFF_SPARE_DIR)/spare_map.txt
+	@ls -l $(HANDOFF_DIR) $(HANDOFF_DIR)/sdc $(HANDOFF_GRADE_DIR) $(HANDOFF_GRADE_DIR)/sdc \
+	  $(HANDOFF_SPARE_DIR) $(HANDOFF_SPARE_DIR)/sdc
 
 # Pad table of the integration notes, from the final DEF
 pinout:
@@ -201,18 +225,19 @@ pinout:
 	$(PYTHON) flow/pinout.py --def $(FLOW_DIR)/6_final.def --doc $(PINOUT_DOC)
 
 # ----------------------------------------------------------------------------
-# Whole sign-off of the three layouts
+# Whole sign-off of the four layouts
 # ----------------------------------------------------------------------------
-# Release 1.0 and the release 1.1 ECO are signed off side by side, and the
-# 125 MHz grade as soon as either ends, so that no more than two runs share
-# the memory (each takes 10 to 20 GB, and four at once were killed). Each
-# run has its own folder, and its log is kept beside it. The project's own
-# checks all run, even where the sign-off or one of them fails, and any
-# failure fails the target.
+# No more than two sign-off runs share the memory (each takes 10 to 21 GB,
+# and four at once were killed): release 1.0 and the release 1.1 ECO start
+# side by side, and the 125 MHz grade and the spare-cell base each start as
+# soon as a run ends. Each run has its own folder, and its log is kept beside
+# it. The project's own checks all run, even where the sign-off or one of
+# them fails, and any failure fails the target.
 # The memory in use is logged every 5 s from the first layout stage on.
-SIGNOFF_LAYOUTS := gds $(FLOW_DIR)/6_final_db.odb eco-gds grade-gds
+SIGNOFF_LAYOUTS := gds $(FLOW_DIR)/6_final_db.odb eco-gds grade-gds spare-gds
 SIGNOFF_RUN      = $(SIGNOFF_EXE) run $(1) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(2) \
                    > $(BUILD)/signoff/$(2).log 2>&1
+SIGNOFF_NAMES   := cachalot cachalot_eco1 cachalot_125mhz cachalot_125mhz_spare
 
 signoff:
 	@mkdir -p $(BUILD)/signoff
@@ -220,19 +245,22 @@ signoff:
 	trap "kill $$sampler; flow/memory_log.sh --peak $(BUILD)/signoff/memory.log" EXIT; \
 	$(MAKE) $(SIGNOFF_LAYOUTS) || exit 1; \
 	status=0; \
-	$(call SIGNOFF_RUN,$(CONFIG),cachalot) & first=$$!; \
-	$(call SIGNOFF_RUN,$(ECO_CONFIG),cachalot_eco1) & second=$$!; \
-	wait -n $$first $$second || status=1; \
-	$(call SIGNOFF_RUN,$(GRADE_CONFIG),cachalot_125mhz) & third=$$!; \
-	for run in $$first $$second $$third; do \
+	$(call SIGNOFF_RUN,$(CONFIG),cachalot) & running="$$!"; \
+	$(call SIGNOFF_RUN,$(ECO_CONFIG),cachalot_eco1) & running="$$running $$!"; \
+	wait -n -p ended $$running || status=1; running=$$(printf "%s " $$running | tr " " "\n" | grep -vx "$$ended"); \
+	$(call SIGNOFF_RUN,$(GRADE_CONFIG),cachalot_125mhz) & running="$$running $$!"; \
+	wait -n -p ended $$running || status=1; running=$$(printf "%s " $$running | tr " " "\n" | grep -vx "$$ended"); \
+	$(call SIGNOFF_RUN,$(SPARE_CONFIG),cachalot_125mhz_spare) & running="$$running $$!"; \
+	for run in $$running; do \
 	  wait $$run || status=1; \
 	done; \
-	for name in cachalot cachalot_eco1 cachalot_125mhz; do \
+	for name in $(SIGNOFF_NAMES); do \
 	  grep -E "^(FAIL|OPEN)|SIGNOFF" $(BUILD)/signoff/$$name.log | sed "s/^/$$name: /"; \
 	done; \
 	$(MAKE) -k own-checks check-floorplan || status=1; \
 	$(MAKE) -k eco-own-checks eco-check-floorplan || status=1; \
 	$(MAKE) -k grade-own-checks grade-check-floorplan || status=1; \
+	$(MAKE) -k spare-own-checks spare-check-floorplan || status=1; \
 	exit $$status
 
 clean:

@@ -23,12 +23,13 @@ eco-synth:  $(ECO_SYNTH_DIR)/cachalot_chip.v
 $(BUILD)/stamps/eco_src.sha: $(ECO_PATCHES) $(RTL_FILES) $(ECO_BENCH_SRC) design.json flow/eco_sources.py FORCE
 	$(content_stamp)
 
-# $(1) is the copy's folder, $(2) options of eco_sources.py
+# $(1) is the copy's folder, $(2) options of eco_sources.py, $(3) the
+# patches if not those of release 1.1
 define patched_sources
 	rm -rf $(1)
 	mkdir -p $(1)
 	cp -r rtl tb design.json $(1)/
-	for patch in $(ECO_PATCHES); do \
+	for patch in $(or $(3),$(ECO_PATCHES)); do \
 	  patch -d $(1) -p1 --no-backup-if-mismatch --forward -s < $$patch || exit 1; \
 	done
 	$(PYTHON) flow/eco_sources.py $(1) $(2)

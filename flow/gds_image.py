@@ -1,7 +1,7 @@
 # ============================================================================
 # gds_image.py - picture of the whole filled GDS
 # ============================================================================
-# Run as: klayout -zz -r flow/gds_image.py -rd input=GDS -rd output=PNG
+# Run as: klayout -zz -r flow/gds_image.py -rd input=GDS -rd output=PNG [-rd markers=FILE]
 
 import pya
 
@@ -36,6 +36,25 @@ for layer, color, fill_color in LAYERS:
         properties.frame_color = shade
         properties.dither_pattern = 0
         view.insert_layer(view.end_layers(), properties)
+
+# Boxes to mark, one a line as NAME X0 Y0 X1 Y1 in um, grown so that each
+# shows at this scale
+kept_markers = []
+if globals().get("markers"):
+    with open(markers) as handle:
+        for line in handle:
+            fields = line.split()
+            if len(fields) != 5:
+                raise SystemExit(f"gds_image: {markers}: unreadable line: {line.strip()}")
+            x0, y0, x1, y1 = (float(value) for value in fields[1:])
+            marker = pya.Marker(view)
+            marker.set(pya.DBox(x0 - 6.0, y0 - 6.0, x1 + 6.0, y1 + 6.0))
+            marker.color = 0xffd700
+            marker.frame_color = 0x000000
+            marker.line_width = 2
+            marker.dither_pattern = 0
+            kept_markers.append(marker)
+    print(f"gds_image: {len(kept_markers)} boxes marked")
 
 view.zoom_fit()
 view.save_image(output, PIXELS, PIXELS)

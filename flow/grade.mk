@@ -21,7 +21,8 @@ GRADE_ENV = CORE_PERIOD_NS=$(GRADE_PERIOD_NS) CORE_SETUP_UNCERTAINTY_NS=$(GRADE_
 GRADE_CTS_TOOL_ARGS ?= $(CTS_TOOL_ARGS)
 
 .PHONY: grade-src grade-synth grade-place grade-flow-checks grade-equiv grade-early grade-check-floorplan \
-        grade-layout grade-gds grade-bench grade-mutants grade-coverage grade-own-checks grade-fill-timing
+        grade-layout grade-gds grade-bench grade-mutants grade-coverage grade-own-checks grade-fill-timing \
+        grade-extra-drc
 
 grade-src:   $(GRADE_SRC)/design.json
 grade-synth: $(GRADE_NETLIST)
@@ -153,3 +154,10 @@ GRADE_FILL_TIMING_ENDS := u_core.u_token_hash.pf_mask*/D
 grade-fill-timing: $(GRADE_GDS) $(GRADE_FLOW_DIR)/6_final_db.odb
 	$(GRADE_MAKE) FILL_TIMING_DIR=$(GRADE_DIR)/fill_timing FILL_TIMING_REPORT=$(GRADE_DIR)/fill_timing.rpt \
 	  FILL_TIMING_SETUP_ENDS="$(GRADE_FILL_TIMING_ENDS)" fill-timing
+
+# ----------------------------------------------------------------------------
+# The kit's extra DRC rules on the grade's GDS, in a run of their own
+# ----------------------------------------------------------------------------
+grade-extra-drc: $(GRADE_GDS) $(GRADE_FLOW_DIR)/6_final_db.odb
+	$(SIGNOFF_EXE) run signoff/cachalot_125mhz_extra.toml -j $(SIGNOFF_JOBS) --only drc \
+	  --out $(BUILD)/signoff/cachalot_125mhz_extra

@@ -8,6 +8,7 @@ PYTHON        ?= python3
 OWN_DIR       ?= $(or $(BUILD),build)/own_checks
 FINAL_NETLIST ?= $(FLOW_DIR)/6_final.v
 IR_DIR        ?= $(or $(BUILD),build)/signoff/cachalot/ir
+SCAN_SPARES   ?=
 
 .PHONY: own-checks scan-shift xprop clock-check ir-hotspots reset-report
 
@@ -25,7 +26,7 @@ endef
 scan-shift: $(FLOW_DIR)/6_final.odb
 	$(need_netlist_sim)
 	@mkdir -p $(OWN_DIR)/scan
-	$(PYTHON) tests/scan_chains.py $(FINAL_NETLIST) --flow-log $(FLOW_DIR)/3_scan.log \
+	$(PYTHON) tests/scan_chains.py $(FINAL_NETLIST) --flow-log $(FLOW_DIR)/3_scan.log $(if $(SCAN_SPARES),--spare '$(SCAN_SPARES)') \
 	  --report $(OWN_DIR)/scan/chains.rpt --plusargs $(OWN_DIR)/scan/chains.args
 	$(NETLIST_SIM_CMD) $(OWN_DIR)/scan $(FINAL_NETLIST) scan_shift_tb tests/scan_shift_tb.sv \
 	  @$(OWN_DIR)/scan/chains.args

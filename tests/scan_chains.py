@@ -3,6 +3,7 @@
 # scan_chains.py - scan chains traced through a flat netlist
 # ============================================================================
 import argparse
+import fnmatch
 import glob
 import os
 import re
@@ -278,7 +279,7 @@ def scan_loads(netlist, net, scan_outs):
     return found
 
 
-def trace(netlist, scan_ins, scan_out_ports, enable_port, test_mode_port):
+def trace(netlist, scan_ins, scan_out_ports, enable_port, test_mode_port, spare=None):
     test_mode_net = netlist.port_net(test_mode_port)
     enable_net = netlist.port_net(enable_port)
     scan_outs = {}
@@ -334,9 +335,14 @@ def trace(netlist, scan_ins, scan_out_ports, enable_port, test_mode_port):
         errors.append(f"{len(unchained)} scan flops on no chain, e.g. {', '.join(unchained[:3])}")
     plain = sorted(name for name, master in netlist.masters.items()
                    if re.match(r"^sg13g2_(df|dlh|dll)\w*$", master))
+    spares = [name for name in plain if spare and fnmatch.fnmatchcase(name, spare)]
+    plain = [name for name in plain if name not in spares]
     if plain:
         errors.append(f"{len(plain)} flops or latches without scan, e.g. {', '.join(plain[:3])}")
-    return chains, errors
+    chained_spares = sorted(name for name in placed if spare and fnmatch.fnmatchcase(name, spare))
+    if chained_spares:
+        errors.append(f"{len(chained_spares)} spare flops on a chain, e.g. {', '.join(chained_spares[:3])}")
+    return chains, errors, spares
 
 
 def compare_with_flow(chains, path):
@@ -372,13 +378,15 @@ def main():
     parser.add_argument("--report", help="chain table")
     parser.add_argument("--plusargs", help="chain lengths as testbench plusargs")
     parser.add_argument("--flow-log", help="log of the stitch step, whose chains must match")
+    parser.add_argument("--spare", help="name pattern of spare flops, which stay off the chains")
     arguments = parser.parse_args()
 
     try:
         netlist = Netlist(arguments.netlist, kit_models())
         scan_ins = [f"{arguments.scan_in}[{chain}]" for chain in range(arguments.chains)]
         scan_outs = [f"{arguments.scan_out}[{chain}]" for chain in range(arguments.chains)]
-        chains, errors = trace(netlist, scan_ins, scan_outs, arguments.enable, arguments.test_mode)
+        chains, errors, spares = trace(netlist, scan_ins, scan_outs, arguments.enable, arguments.test_mode,
+                                       arguments.spare)
         if arguments.flow_log:
             errors += compare_with_flow(chains, arguments.flow_log)
     except (NetlistError, OSError) as error:
@@ -392,6 +400,8 @@ def main():
                      f"{len(chain['flops']):>6} {chain['inverted']:>8}  {last}")
     lengths = [len(chain["flops"]) for chain in chains]
     lines.append(f"total {sum(lengths)} flops, longest chain {max(lengths)}, shortest {min(lengths)}")
+    if arguments.spare:
+        lines.append(f"spares {len(spares)} flops named {arguments.spare}, on no chain")
     lines += [f"error: {error}" for error in errors]
     lines.append(f"scan chains: {'FAIL' if errors else 'PASS'}")
     text = "\n".join(lines) + "\n"

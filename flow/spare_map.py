@@ -1,0 +1,62 @@
+#!/usr/bin/env python3
+# ============================================================================
+# spare_map.py - spare-cell map of a layout for the hand-off
+# ============================================================================
+import argparse
+import os
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import spare_check  # noqa: E402
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Write the spare-cell map of a layout.")
+    parser.add_argument("--def", dest="layout", required=True, help="final DEF")
+    parser.add_argument("--map", required=True, help="map, one spare cell a line")
+    parser.add_argument("--boxes", help="group outlines in um, for the layout picture")
+    arguments = parser.parse_args()
+    try:
+        masters = spare_check.read_lef(spare_check.lef_paths())
+        components, nets, pin_net = spare_check.read_def(arguments.layout, masters)
+    except (spare_check.CheckError, OSError, ValueError) as error:
+        print(f"spare map: FAIL: {error}")
+        return 1
+
+    rows = []
+    groups = {}
+    for name, component in components.items():
+        found = spare_check.SPARE_NAME.match(name)
+        if not found:
+            continue
+        if component["box"] is None:
+            print(f"spare map: FAIL: {name} is not placed")
+            return 1
+        group = "x%s_y%s" % (found.group(1), found.group(2))
+        x0, y0, x1, y1 = component["box"]
+        rows.append((group, found.group(3), name, component["master"], x0, y0, component["orient"]))
+        box = groups.get(group, (x0, y0, x1, y1))
+        groups[group] = (min(box[0], x0), min(box[1], y0), max(box[2], x1), max(box[3], y1))
+    if not rows:
+        print(f"spare map: FAIL: no spare cells in {arguments.layout}")
+        return 1
+
+    with open(arguments.map, "w") as stream:
+        stream.write("# Spare cells of the final layout, written by flow/spare_map.py from %s\n"
+                     % os.path.basename(arguments.layout))
+        stream.write("# Locations are the lower-left corners in um. Inputs are tied to the group's tie cells\n")
+        stream.write("# and outputs are open.\n")
+        stream.write("%-12s %-6s %-40s %-18s %10s %10s %s\n" % ("group", "kind", "instance", "cell", "x_um", "y_um",
+                                                                "orient"))
+        for row in sorted(rows):
+            stream.write("%-12s %-6s %-40s %-18s %10.2f %10.2f %s\n" % row)
+    if arguments.boxes:
+        with open(arguments.boxes, "w") as stream:
+            for group, box in sorted(groups.items()):
+                stream.write("%s %.2f %.2f %.2f %.2f\n" % ((group,) + box))
+    print(f"spare map: {len(rows)} cells in {len(groups)} groups written to {arguments.map}")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,26 @@
+# ============================================================================
+# cachalot_125mhz_spare_extra.toml - the kit's extra DRC rules on 1.3
+# ============================================================================
+
+include = "signoff/cachalot_125mhz.limits.toml"
+design  = "build/spare/src/design.json"
+
+# Run with --only drc. The whole sign-off of the spare-cell base leaves these
+# rules out, as at a release of over 10,000 cells, since they take about an
+# hour on one core at this die size.
+[files]
+synth = "build/spare/synth/cachalot_chip.v"
+odb   = "build/spare/flow/6_final_db.odb"
+gds   = "build/spare/flow/cachalot_chip.gds"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+[decks]
+extra_rules = true
