@@ -71,15 +71,16 @@ spare-check-floorplan: $(SPARE_NETLIST)
 	$(SPARE_MAKE) check-floorplan
 	$(MAKE) spare-check
 
-# Spare groups and revision ties of the placed layout, or of the final one.
-# The check must also be seen to reject the grade's layout, which has no
-# spares, and damaged copies.
+# Spare groups and revision ties of the placed layout, or of the final one,
+# against the revision that the base's RTL states. The check must also be
+# seen to reject the grade's placed layout, which has no spares, and damaged
+# copies.
 SPARE_CHECK_DEF ?= $(SPARE_FLOW_DIR)/3_detail_place.def
 
-spare-check:
-	$(PYTHON) flow/spare_check.py --def $(SPARE_CHECK_DEF)
-	SPARE_DEF=$(SPARE_CHECK_DEF) PYTHON=$(PYTHON) \
-	  PLAIN_DEF=$(wildcard $(GRADE_FLOW_DIR)/3_detail_place.def) tests/spare_check_bad.sh
+spare-check: $(SPARE_SRC)/design.json
+	$(PYTHON) flow/spare_check.py --def $(SPARE_CHECK_DEF) --rtl $(SPARE_SRC)/rtl/reg_ring.sv
+	SPARE_DEF=$(SPARE_CHECK_DEF) SPARE_RTL=$(SPARE_SRC)/rtl/reg_ring.sv PYTHON=$(PYTHON) \
+	  PLAIN_DEF=$(GRADE_FLOW_DIR)/3_detail_place.def tests/spare_check_bad.sh
 
 ifneq ($(FLOW_DIR),$(SPARE_FLOW_DIR))
 

@@ -25,7 +25,7 @@ GROUP = {
 TIES = {"sg13g2_tielo": "L_LO", "sg13g2_tiehi": "L_HI"}
 SPARE_NAME = re.compile(r"^spare_x(\d+)_y(\d+)_([a-z0-9]+)_(\d+)$")
 REVISION_NAME = re.compile(r"u_revision\W+g_bit\W+(\d+)\W+u_(high|low)$")
-REVISION = 0x01
+TIE_FANOUT = 8
 REACH_UM = 100.0
 SPARE_SHARE = (2.0, 4.0)
 PHYSICAL = re.compile(r"^sg13g2_(fill|decap|antenna)")
@@ -115,7 +115,7 @@ def centre(box):
 # ----------------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------------
-def check_groups(components, nets, pin_net, masters):
+def check_groups(components, nets, pin_net, masters, used=frozenset()):
     groups = {}
     for name, component in components.items():
         found = SPARE_NAME.match(name)
@@ -129,20 +129,28 @@ def check_groups(components, nets, pin_net, masters):
     for key, cells in sorted(groups.items()):
         kinds = {}
         for kind, name in cells:
+            if name in used:
+                continue
             if kind not in GROUP or components[name]["master"] != GROUP[kind][0]:
                 wrong.append(name)
                 continue
             kinds[kind] = kinds.get(kind, 0) + 1
             counts[kind] += 1
-        if all(kinds.get(kind, 0) == count for kind, (master, count) in GROUP.items()):
+        if all(kinds.get(kind, 0) == count for kind, (master, count) in GROUP.items()) or \
+                any(name in used for kind, name in cells):
             boxes = [components[name]["box"] for kind, name in cells if components[name]["box"]]
             if len(boxes) == len(cells):
                 complete[key] = centre((min(b[0] for b in boxes), min(b[1] for b in boxes),
                                         max(b[2] for b in boxes), max(b[3] for b in boxes)))
     spares = [name for cells in groups.values() for kind, name in cells]
+    # A group with a cell used by a fix counts as whole for its other cells
+    whole = {key: centre for key, centre in complete.items()
+             if not any(name in used for kind, name in groups[key])}
     check("groups", len(groups) > 0 and len(complete) == len(groups) and not wrong,
-          "%d groups, %d complete, %d cells of a wrong kind or master%s"
-          % (len(groups), len(complete), len(wrong), (" (%s)" % ", ".join(wrong[:3])) if wrong else ""))
+          "%d groups, %d complete, %d with cells used by a fix, %d cells of a wrong kind or master%s"
+          % (len(groups), len(whole), len(complete) - len(whole), len(wrong),
+             (" (%s)" % ", ".join(wrong[:3])) if wrong else ""))
+    complete = whole
     print("                 cells by kind: " + ", ".join("%s %d" % (kind, counts[kind]) for kind in GROUP))
 
     # Area against the logic's
@@ -189,9 +197,12 @@ def check_groups(components, nets, pin_net, masters):
 
     # Ties, fanout, placement, clock and scan
     floating, untied, fanout, loose, unclocked, scanned = [], [], [], [], [], []
+    overloaded = []
     for key, group_cells in groups.items():
         names = {name for kind, name in group_cells}
         for kind, name in group_cells:
+            if name in used:
+                continue
             component = components[name]
             pins = masters[component["master"]]["pins"]
             if component["status"] != "FIXED":
@@ -205,7 +216,9 @@ def check_groups(components, nets, pin_net, masters):
                         if entry is None or entry[0] != "NETS":
                             floating.append(f"{name}/{pin}")
                             continue
-                        outside = [p for p in nets[entry[1]] if p[0] not in names]
+                        if len(nets[entry[1]]) - 1 > TIE_FANOUT:
+                            overloaded.append(f"{name}/{pin}")
+                        outside = [p for p in nets[entry[1]] if p[0] not in names and p[0] not in used]
                         if outside:
                             fanout.append(f"{name}/{pin} -> {outside[0][0]}")
                     elif entry is not None and len(nets[entry[1]]) > 1:
@@ -232,6 +245,7 @@ def check_groups(components, nets, pin_net, masters):
                 if len(drivers) != 1:
                     untied.append(f"{name}/{pin}")
     for label, found, text in (("ties", floating + untied, "inputs floating or not on a tie cell of the group"),
+                               ("tie fanout", overloaded, "tie cells over %d loads" % TIE_FANOUT),
                                ("fanout", fanout, "spare outputs that drive a net"),
                                ("fixed", loose, "spares not fixed"),
                                ("clocked", unclocked, "spare flops without a clock"),
@@ -252,7 +266,7 @@ def check_chains(components, nets, pin_net, spare_set):
           % (len(flops), len(in_chain)))
 
 
-def check_revision(components, nets, pin_net):
+def check_revision(components, nets, pin_net, revision):
     pairs = {}
     for name, component in components.items():
         found = REVISION_NAME.search(name)
@@ -286,8 +300,8 @@ def check_revision(components, nets, pin_net):
         value |= (used[0] == "high") << bit
         if high["box"]:
             places.append("%d (%.2f, %.2f)" % (bit, high["box"][0], high["box"][1]))
-    check("revision", not problems and value == REVISION,
-          "reads 0x%02X (0x%02X expected)%s" % (value, REVISION, ("; " + "; ".join(problems[:3])) if problems else ""))
+    check("revision", not problems and value == revision,
+          "reads 0x%02X (0x%02X expected)%s" % (value, revision, ("; " + "; ".join(problems[:3])) if problems else ""))
     if places:
         print("                 tie-high cells by bit: " + ", ".join(places))
 
@@ -306,13 +320,26 @@ def lef_paths():
 def main():
     parser = argparse.ArgumentParser(description="Check the spare-cell groups and revision ties of a layout.")
     parser.add_argument("--def", dest="layout", required=True, help="placed or final DEF")
+    parser.add_argument("--rtl", required=True, help="register ring RTL whose REVISION the ties must give")
+    parser.add_argument("--used", help="spare cells taken by a fix, one name a line")
     arguments = parser.parse_args()
     try:
+        if not os.path.isfile(arguments.rtl):
+            raise CheckError(f"{arguments.rtl}: missing")
+        found = re.search(r"REVISION\s*=\s*8'h([0-9a-fA-F]{2})\s*;", open(arguments.rtl).read())
+        if not found:
+            raise CheckError(f"{arguments.rtl}: no REVISION")
+        used = frozenset()
+        if arguments.used:
+            used = frozenset(line.split()[0] for line in open(arguments.used) if line.strip() and not line.startswith("#"))
         masters = read_lef(lef_paths())
         components, nets, pin_net = read_def(arguments.layout, masters)
-        spare_set = check_groups(components, nets, pin_net, masters)
-        check_chains(components, nets, pin_net, spare_set)
-        check_revision(components, nets, pin_net)
+        unknown = sorted(name for name in used if name not in components or not SPARE_NAME.match(name))
+        if unknown:
+            raise CheckError(f"used cells that are not spares of the layout: {', '.join(unknown[:3])}")
+        spare_set = check_groups(components, nets, pin_net, masters, used)
+        check_chains(components, nets, pin_net, spare_set - used)
+        check_revision(components, nets, pin_net, int(found.group(1), 16))
     except (CheckError, OSError, ValueError) as error:
         print(f"spare check: FAIL: {error}")
         return 1
