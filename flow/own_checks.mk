@@ -30,7 +30,7 @@ scan-shift: $(FLOW_DIR)/6_final.odb
 	  --report $(OWN_DIR)/scan/chains.rpt --plusargs $(OWN_DIR)/scan/chains.args
 	$(NETLIST_SIM_CMD) $(OWN_DIR)/scan $(FINAL_NETLIST) scan_shift_tb tests/scan_shift_tb.sv \
 	  @$(OWN_DIR)/scan/chains.args
-	NETLIST=$(FINAL_NETLIST) WORK_DIR=$(OWN_DIR)/scan_bad PYTHON=$(PYTHON) \
+	NETLIST=$(FINAL_NETLIST) WORK_DIR=$(OWN_DIR)/scan_bad PYTHON=$(PYTHON) SCAN_SPARES="$(SCAN_SPARES)" \
 	  NETLIST_SIM="$(NETLIST_SIM_CMD)" tests/scan_shift_bad.sh
 
 # ----------------------------------------------------------------------------

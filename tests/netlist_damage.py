@@ -3,6 +3,7 @@
 # netlist_damage.py - damaged netlist copies for the checks' own tests
 # ============================================================================
 import argparse
+import os
 import re
 import sys
 
@@ -43,8 +44,9 @@ def declare_floating(text):
 def chains_of(path):
     netlist = scan_chains.Netlist(path, scan_chains.kit_models())
     count = 8
-    chains, errors = scan_chains.trace(netlist, [f"in_data[{chain}]" for chain in range(count)],
-                                       [f"req_addr[{chain}]" for chain in range(count)], "scan_en", "test_mode")
+    chains, errors, spares = scan_chains.trace(netlist, [f"in_data[{chain}]" for chain in range(count)],
+                                               [f"req_addr[{chain}]" for chain in range(count)], "scan_en",
+                                               "test_mode", os.environ.get("SCAN_SPARES") or None)
     if errors:
         raise scan_chains.NetlistError("the intact netlist does not trace: " + errors[0])
     return netlist, [chain["flops"] for chain in chains]

@@ -8,6 +8,10 @@ netlist=${NETLIST:-build/flow/6_final.v}
 work=${WORK_DIR:-build/own_checks/scan_bad}
 python=${PYTHON:-python3}
 simulate=${NETLIST_SIM:-}
+spare=()
+if [ -n "${SCAN_SPARES:-}" ]; then
+  spare=(--spare "$SCAN_SPARES")
+fi
 if [ -z "$simulate" ]; then
   echo "FAIL: NETLIST_SIM names no simulation command"
   exit 1
@@ -21,7 +25,7 @@ status=0
 
 # Chain lengths of the intact netlist, which the damaged copies are
 # simulated against
-if ! $python tests/scan_chains.py "$netlist" --plusargs "$work/intact.args" > "$work/intact.rpt"; then
+if ! $python tests/scan_chains.py "$netlist" "${spare[@]}" --plusargs "$work/intact.args" > "$work/intact.rpt"; then
   echo "FAIL: the intact netlist does not trace"
   cat "$work/intact.rpt"
   exit 1
@@ -36,7 +40,7 @@ expect_miss() {
     status=1
     return
   fi
-  if $python tests/scan_chains.py "$work/$name.v" > "$work/$name.trace.rpt"; then
+  if $python tests/scan_chains.py "$work/$name.v" "${spare[@]}" > "$work/$name.trace.rpt"; then
     echo "FAIL: $name passed the chain trace"
     status=1
   else
