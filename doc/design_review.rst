@@ -189,3 +189,89 @@ listed in the following table.
        corners with the paths between domains included (section 11).
      - The capture constraints ``constraints/capture.sdc``, timed at the slow
        and fast corners
+
+Review of the spare cells and revision ties
+===========================================
+
+The plan for the spare-cell groups and the revision ties of the 125 MHz base
+(Cachalot-WFST Specification, sections Spare cells and Revision ties) had one
+review. It was made on the first routed base (run spare-03), so it came after
+the layout work had begun and not before it. Its cases were measured on that
+layout. The cases, the fixes and the covering checks are listed in the
+following table. A case without a fix stays open in ``tb/pending``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 31 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 1
+     - The spare check expected revision 0x01 and whole groups with open
+       outputs, so the first metal-only fix or revision change would fail it
+       and with it ``make signoff``.
+     - major
+     - The check reads the revision from the base's RTL and takes a list of
+       the spare cells used by a fix, which it exempts. Reach counts only
+       groups with no used cell.
+     - ``make spare-check`` (revision case in ``tests/spare_check_bad.sh``)
+   * - 2
+     - The 205 spare flops are core clock sinks: 267 more clock buffers,
+       27 mm more clock wire, 1.36 mW of the virus power, 72 flops on leaf
+       nets of their own; the latest fast-corner sink at the tree stage was a
+       spare flop.
+     - major
+     - None yet. A flop in every second group, or the clock joined by the
+       fix itself, would trade reach or hold margin for it. Open.
+     - ``tb/pending``; skew and insertion by the clock check
+   * - 3
+     - Four parts of the spare check were never seen to fail, the layout
+       without spares was skipped when missing, and no check bounded a tie
+       cell's load (every tie-low cell carries 8).
+     - major
+     - Damaged copies now break area, clock, chain, scan pins and a ninth
+       load on a tie; the test fails without the layout without spares.
+     - ``tests/spare_check_bad.sh``
+   * - 4
+     - A fix that uses the spare flop adds a register off the scan chains,
+       whose logic the scan patterns cannot test.
+     - minor
+     - Kept so that a fix leaves the chains and their lengths as the tester
+       knows them; a scan spare flop would allow a chain change by metal.
+       Open.
+     - ``tb/pending``
+   * - 5
+     - Reach is a straight line from cell centre to group centre. To each
+       kind, 15 cells are over 100 um from a multiplexer (108.0 um at worst),
+       and routes around the SRAMs are longer.
+     - minor
+     - The limit is stated from cell centre to group centre, as the
+       specification gives it. Open.
+     - ``flow/spare_check.py`` (reach)
+   * - 6
+     - The revision ties are placed near their readers before the later
+       placement moves them: in the final layout the bit 0 reader is
+       188.6 um away, and a change reroutes Metal1, Via1 and Metal2.
+     - minor
+     - None yet. Open.
+     - ``tb/pending``
+   * - 7
+     - A group holds no antenna diode, and a metal-only fix can add none.
+     - minor
+     - None yet; a long fix route needs a layer jumper. Open.
+     - ``tb/pending``
+   * - 8
+     - No metal-only fix has been tried on the base: access to the open
+       output pins and the split of a shared tie net are untested.
+     - major
+     - The next job is such a fix. Open.
+     - ``tb/pending``
+   * - 9
+     - The spare placement copies the clock trunk's route from the clock
+       tree stage, so a change of one moves the corridor silently.
+     - minor
+     - None yet. Open.
+     - ``tb/pending``

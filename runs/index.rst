@@ -239,3 +239,51 @@ its check ``record`` in run release-1.2, for all three configurations.
      - 0 (107 tracks over the adjusted capacity, grade)
      - 0
      - core 4.61 mm2, die 8.96 mm2, 88.3 mW (grade)
+   * - release-1.2-defs
+     - 2bff50b
+     - checksums of the final DEFs of 1.0, 1.1 and 1.2 from the release 1.2
+       build; the working tree at 7f1c37c rebuilds them byte for byte
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - extra-drc-12
+     - 2bff50b
+     - the kit's extra DRC rules on the release 1.2 GDS (863 rules)
+     - -
+     - -
+     - -
+     - -
+     - 0
+     - -
+   * - spare-01
+     - working tree
+     - spare groups on a 125 um grid, floorplan only
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 265 groups, 48,562 um2 of spares (5.5%)
+   * - spare-02
+     - working tree
+     - lattice and greedy cover, routed; GDS stopped on two Metal2 fill
+       pieces
+     - +0.444 (flow)
+     - 0
+     - +0.095 (flow)
+     - -
+     - -
+     - 207 groups, 4.30%, 74 cells beyond 100 um
+   * - spare-03
+     - 7f1c37c
+     - spare-cell base to GDS, whole sign-off (all but record pass) and own
+       checks
+     - +0.384 (8.0 ns)
+     - 0
+     - +0.070
+     - 0
+     - 0
+     - 205 groups, 34,592 um2 (3.67%), 92.0 mW
