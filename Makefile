@@ -66,6 +66,7 @@ help:
 	@echo "make spare-gds          the base's filled GDS and sign-off database"
 	@echo "make spare-own-checks   scan shift, reset X, clock, IR hot spots, reset and spare checks of the base"
 	@echo "make spare-map          the spare-cell map of the base's final layout"
+	@echo "make spare-fill-timing  every endpoint of the base timed with its drawn fill"
 
 # ----------------------------------------------------------------------------
 # Content stamps: a stage reruns when the content of its inputs changes

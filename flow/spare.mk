@@ -148,3 +148,10 @@ spare-map: $(SPARE_GDS)
 	  --boxes $(SPARE_FLOW_DIR)/spare_groups.txt
 	$(LAYOUT_EDITOR) -zz -r flow/gds_image.py -rd input=$(abspath $(SPARE_GDS)) \
 	  -rd markers=$(abspath $(SPARE_FLOW_DIR))/spare_groups.txt -rd output=$(abspath $(SPARE_FLOW_DIR))/layout_spare.png
+
+# ----------------------------------------------------------------------------
+# Every endpoint timed with the drawn fill of the base's GDS
+# ----------------------------------------------------------------------------
+spare-fill-timing: $(SPARE_GDS) $(SPARE_FLOW_DIR)/6_final_db.odb
+	$(SPARE_MAKE) -j2 FILL_TIMING_SCOPE=design FILL_TIMING_DIR=$(SPARE_DIR)/fill_timing \
+	  FILL_TIMING_REPORT=$(SPARE_DIR)/fill_timing.rpt FILL_TIMING_GDS=$(SPARE_GDS) fill-timing

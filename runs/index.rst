@@ -287,3 +287,12 @@ its check ``record`` in run release-1.2, for all three configurations.
      - 0
      - 0
      - 205 groups, 34,592 um2 (3.67%), 92.0 mW
+   * - fill-timing-base-01
+     - working tree
+     - every endpoint with the drawn fill, 125 MHz grade and spare-cell base
+     - +0.202 (base, func, drawn fill)
+     - -
+     - +0.097 (base, fast, drawn fill)
+     - -
+     - -
+     - 169.5 pF of fill on 51,081 nets (base)
