@@ -71,6 +71,14 @@ layout differs in the spare groups, which take 34,592 um2 of the rows and
 own synthesis (290 fewer logic cells). No path was traced to the spares,
 and this run does not separate the causes.
 
+The picture below is the base's filled GDS with each spare group marked by
+a yellow box, drawn by ``make spare-map`` (``flow/gds_image.py`` with the
+groups' outlines from ``flow/spare_map.py``).
+
+.. image:: ../doc/images/layout_spare.png
+   :width: 450
+   :alt: filled layout of the spare-cell base with the spare groups marked
+
 3. Not checked
 ==============
 
