@@ -36,6 +36,13 @@ the new configuration in ``runs/signoff.csv``, since that row comes from a
    scan chains: PASS (205 spare flops, on no chain), SCAN SHIFT PASS
    RESET XPROP PASS, clock check: PASS, ir hotspots: PASS, reset report: PASS
 
+A second whole run on the same layout with ``--record``, which skips the
+record check and writes the configuration's rows, ended ``SIGNOFF PASS
+cachalot_125mhz_spare: 30 passed; not applicable: frozen, rebuilt, levels,
+record``. Its change to ``runs/signoff.csv`` added 17 rows for the base and
+left every row of 1.0, 1.1 and 1.2 as it was. The rows were not committed,
+since the release run of 1.3 must write them.
+
 The base's sign-off figures are given in the table below beside those of
 the 125 MHz grade in run release-1.2. Slack is in ns, and mbist and capture
 gave the figures of func and shift.
