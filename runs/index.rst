@@ -279,8 +279,8 @@ its check ``record`` in run release-1.2, for all three configurations.
      - 207 groups, 4.30%, 74 cells beyond 100 um
    * - spare-03
      - 7f1c37c
-     - spare-cell base to GDS, whole sign-off (all but record pass) and own
-       checks
+     - spare-cell base to GDS, whole sign-off (all but record pass; with
+       --record SIGNOFF PASS) and own checks
      - +0.384 (8.0 ns)
      - 0
      - +0.070
