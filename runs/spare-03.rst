@@ -90,6 +90,7 @@ groups' outlines from ``flow/spare_map.py``).
 ==============
 
 * The drawn-fill timing estimate was not run on this layout.
-* The kit's extra DRC rules ran on this GDS apart (``make spare-extra-drc``);
-  see ``runs/extra-drc-13.rst`` if present.
+* The kit's extra DRC rules were started on this GDS apart, with one job,
+  and had not finished when this record was written. They have to run on
+  the released GDS of 1.3 (``make spare-extra-drc``).
 * No metal-only fix was tried on the base.
