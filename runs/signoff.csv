@@ -33,6 +33,23 @@ cachalot_125mhz,setup_slack_ns,0.489583
 cachalot_125mhz,synth_cells,36092
 cachalot_125mhz,timed_endpoints,89730
 cachalot_125mhz,wire_length_um,3.8611e+06
+cachalot_125mhz_spare,bench_arcs_per_cycle,1
+cachalot_125mhz_spare,bench_cycles,43339
+cachalot_125mhz_spare,bench_virus_busy_from_ns,243774
+cachalot_125mhz_spare,bench_virus_busy_to_ns,247723
+cachalot_125mhz_spare,cell_area_um2,978156
+cachalot_125mhz_spare,core_area_um2,4.60978e+06
+cachalot_125mhz_spare,die_area_um2,8.9626e+06
+cachalot_125mhz_spare,excepted_endpoints,17104
+cachalot_125mhz_spare,exceptions,19
+cachalot_125mhz_spare,hold_slack_ns,0.070105
+cachalot_125mhz_spare,max_delays_ns,28
+cachalot_125mhz_spare,period_ns,8
+cachalot_125mhz_spare,power_mw,92.0285
+cachalot_125mhz_spare,setup_slack_ns,0.383737
+cachalot_125mhz_spare,synth_cells,35865
+cachalot_125mhz_spare,timed_endpoints,89730
+cachalot_125mhz_spare,wire_length_um,4.04803e+06
 cachalot_eco1,bench_arcs_per_cycle,1
 cachalot_eco1,bench_cycles,42026
 cachalot_eco1,bench_virus_busy_from_ns,262494
