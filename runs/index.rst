@@ -8,7 +8,8 @@ is named; hold is the worst hold slack over both corners. A dash marks a
 figure that the stage does not give. Each run has a record of the same name
 in this folder, but eco-record, which ``eco-01.rst`` describes.
 ``signoff.csv`` holds the figures that the sign-off's ``--record`` wrote for
-its check ``record`` in run release-1.2, for all three configurations.
+its check ``record`` in run release-1.3, for all four configurations (the
+rows of 1.0, 1.1 and the grade as run release-1.2 wrote them).
 
 .. list-table::
    :header-rows: 1
@@ -296,3 +297,33 @@ its check ``record`` in run release-1.2, for all three configurations.
      - -
      - -
      - 169.5 pF of fill on 51,081 nets (base)
+   * - release-1.3
+     - c68c941 (record 6113829)
+     - make signoff --record (1.0, ECO, grade and base) from a clean
+       checkout, SIGNOFF PASS for all four; the base's release run
+       (--release) at 6113829: SIGNOFF PASS, 31 checks
+     - +0.384 (base, 8.0 ns)
+     - 0
+     - +0.070 (base)
+     - -
+     - 0
+     - 0.978 mm2 cells, 34,592 um2 of spares (3.67%), 92.0 mW (base)
+   * - fill-timing-03
+     - 6113829
+     - every endpoint of the released base with the drawn fill, in the
+       release clone
+     - +0.202 (func, drawn fill)
+     - -
+     - +0.097 (fast, drawn fill)
+     - -
+     - -
+     - 169.5 pF of fill on 51,081 nets
+   * - extra-drc-13
+     - 6113829
+     - the kit's extra DRC rules on the release 1.3 GDS
+     - -
+     - -
+     - -
+     - -
+     - 0
+     - -
