@@ -129,6 +129,7 @@ include flow/eco_layout.mk
 include flow/fill_timing.mk
 include flow/grade.mk
 include flow/spare.mk
+include flow/spare_trial.mk
 
 # ----------------------------------------------------------------------------
 # Equivalence and early sign-off of the placed design
