@@ -67,6 +67,7 @@ help:
 	@echo "make spare-own-checks   scan shift, reset X, clock, IR hot spots, reset and spare checks of the base"
 	@echo "make spare-map          the spare-cell map of the base's final layout"
 	@echo "make spare-fill-timing  every endpoint of the base timed with its drawn fill"
+	@echo "make spare-trial        a trial metal-only fix of the base: own checks and the sign-off's fix checks"
 
 # ----------------------------------------------------------------------------
 # Content stamps: a stage reruns when the content of its inputs changes

@@ -216,8 +216,11 @@ following table. A case without a fix stays open in ``tb/pending``.
      - major
      - The check reads the revision from the base's RTL and takes a list of
        the spare cells used by a fix, which it exempts. Reach counts only
-       groups with no used cell.
-     - ``make spare-check`` (revision case in ``tests/spare_check_bad.sh``)
+       groups with no used cell, so after the trial fix of run
+       spare-trial-01 the check still fails on reach (137 cells over
+       100 um); that part stays open.
+     - ``make spare-check`` (revision case in ``tests/spare_check_bad.sh``),
+       ``make spare-trial-check``
    * - 2
      - The 205 spare flops are core clock sinks: 267 more clock buffers,
        27 mm more clock wire, 1.36 mW of the virus power, 72 flops on leaf
@@ -267,8 +270,13 @@ following table. A case without a fix stays open in ``tb/pending``.
      - No metal-only fix has been tried on the base: access to the open
        output pins and the split of a shared tie net are untested.
      - major
-     - The next job is such a fix. Open.
-     - ``tb/pending``
+     - A trial fix by metal alone (revision 0x02, a spare inverter and NAND2
+       off a shared tie net, a spare buffer) routed clean and passed the
+       sign-off's frozen check with the base layers kept, equivalence with
+       the new RTL, DRC, LVS and timing; every GDS layer below Metal1 is
+       unchanged. The spare check then fails on reach, and no
+       function-changing logic fix was tried; both stay open.
+     - Run spare-trial-01 (``make spare-trial``), ``tb/pending``
    * - 9
      - The spare placement copies the clock trunk's route from the clock
        tree stage, so a change of one moves the corridor silently.

@@ -867,6 +867,28 @@ fixes them there. A new revision moves a bit's net to the other cell of its
 pair, which changes Metal1 and the layers above only. The upper 24 bits of
 ``ID`` stay 0xCA0C00.
 
+Metal-only fixes
+----------------
+
+A fix of the base is an RTL patch in ``eco/`` and a file of layout edits
+that ``flow/spare_eco.tcl`` applies to the base's final database. The edits
+change connections only. A revision change moves each changed bit's net to
+the other cell of its pair. A logic change takes the nearest free spare of
+each kind it needs, found from the names, moves the inputs it uses from the
+group's tie nets to the logic, and puts its output on a new net. The stage
+refuses to write a layout in which a cell was added, removed, moved,
+resized or flipped, and routes again only the nets whose pins changed.
+Antennas may be cured by layer jumpers only, since a diode is a new cell.
+
+A fix is judged by the spare check with the list of spares used and the
+revision that the patched RTL states, by a comparison of every GDS layer
+below Metal1 with the base's GDS, and by the sign-off's checks of a fix: the
+frozen check with the base layers kept, equivalence with the synthesis of
+the patched RTL and with the RTL, and the layout, decks and timing of the
+changed design. The trial fix of run spare-trial-01 sets the revision to
+0x02 and adds two logic edits that keep the function, so that the fixed
+netlist must be equivalent to the RTL with the new revision.
+
 Clock trees
 ===========
 
