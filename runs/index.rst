@@ -327,3 +327,14 @@ rows of 1.0, 1.1 and the grade as run release-1.2 wrote them).
      - -
      - 0
      - -
+   * - spare-trial-01
+     - 9f36b76
+     - trial metal-only fix on the base's final layout (revision 0x02,
+       spare inverter, NAND2 and buffer): sign-off fix checks pass, base
+       layers unchanged, spare check fails on reach
+     - +0.384 (8.0 ns)
+     - 0
+     - +0.070
+     - -
+     - 0
+     - 0 cells added or moved, 11 nets routed again
