@@ -74,10 +74,12 @@ help:
 # ----------------------------------------------------------------------------
 # Each stamp is rewritten only when the hash of its inputs differs, so make
 # sees a new date on a change of content and never on a fresh checkout alone.
+# Each writer hashes into a file of its own and renames it into place, so that
+# two makes started together on one build folder do not clash.
 define content_stamp
 	@mkdir -p $(dir $@)
-	@cat $(filter-out FORCE,$^) | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$@.new.$$$$; cat $(filter-out FORCE,$^) | sha256sum > $$new; \
+	  if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 endef
 
 $(BUILD)/stamps/rtl.sha: $(RTL_FILES) design.json FORCE

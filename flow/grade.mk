@@ -35,8 +35,8 @@ grade-synth: $(GRADE_NETLIST)
 # from its floorplan on, and new options rerun it from the clock tree on.
 define value_stamp
 	@mkdir -p $(dir $@)
-	@echo "$(1)" | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$@.new.$$$$; echo "$(1)" | sha256sum > $$new; \
+	  if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 endef
 
 $(GRADE_STAMPS)/clock.sha: FORCE
