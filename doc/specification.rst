@@ -850,6 +850,25 @@ points stay within 100 um. The narrow strips between the backs of rows 2 and
 This gives 205 groups, 34,592 um2 of spare cells, 3.9% of the placed logic's
 0.88 mm2, and 52.1% at global placement (run spare-03).
 
+The 100 um rule applies to the base only. A fix takes cells from groups, so
+it always leaves some cells beyond the reach of a complete group. A fixed
+layout must instead keep every standard cell within 200 um of a free spare
+of each kind in the table above, the tie cells included, measured between
+cell centres. The bound is set by what the next fix needs, which is one
+spare of each kind that it uses near the logic that it changes. A fix takes
+the nearest free spare of a kind, so the cells that the emptied group served
+must find that kind in a neighbouring group. Twice the reach, 200 um, is the
+distance within which the lattice places the first ring of neighbouring
+groups around any cell (the groups of a triangular lattice of 95 um reach
+stand 165 um apart).
+
+A spare gate 200 um away costs a route of about 400 um out and back. At
+about 0.18 fF per um on Metal2 and Metal3 in the flow's wire model, the
+route adds about 70 fF. A driver of strength 1 (``_1``) at the slow corner
+adds about 4 ps per fF when it is an inverter or buffer and up to 10 ps per
+fF on the slow edge of a stacked gate, so the detour costs an estimated
+0.3 ns to 0.7 ns, under a tenth of the 8.0 ns period.
+
 Each spare cell is named ``spare_x<X>_y<Y>_<kind>_<n>``, where X and Y are
 the group's lower-left corner in whole um (four digits), kind is one of
 ``inv``, ``nand2``, ``nor2``, ``a21oi``, ``o21ai``, ``mux2``, ``xor2``,

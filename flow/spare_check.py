@@ -27,6 +27,7 @@ SPARE_NAME = re.compile(r"^spare_x(\d+)_y(\d+)_([a-z0-9]+)_(\d+)$")
 REVISION_NAME = re.compile(r"u_revision\W+g_bit\W+(\d+)\W+u_(high|low)$")
 TIE_FANOUT = 8
 REACH_UM = 100.0
+KIND_REACH_UM = 200.0
 SPARE_SHARE = (2.0, 4.0)
 PHYSICAL = re.compile(r"^sg13g2_(fill|decap|antenna)")
 
@@ -165,35 +166,41 @@ def check_groups(components, nets, pin_net, masters, used=frozenset()):
           "spares %.0f um2, %.2f%% of the logic's %.0f um2 (bounds %.0f%% to %.0f%%)"
           % (spare_area, share, logic_area, SPARE_SHARE[0], SPARE_SHARE[1]))
 
-    # Reach from every standard cell to a complete group
+    # Standard cells whose reach is judged
     spare_set = set(spares)
-    bins = {}
-    for key, (x, y) in complete.items():
-        bins.setdefault((int(x // REACH_UM), int(y // REACH_UM)), []).append((x, y))
-    worst = (0.0, None)
-    far = 0
-    cells = 0
+    points = []
     for name, component in components.items():
         master = masters[component["master"]]
         if master["class"] != "CORE" or name in spare_set or PHYSICAL.match(component["master"]):
             continue
         if component["box"] is None:
             raise CheckError(f"{name} is not placed")
-        cells += 1
-        x, y = centre(component["box"])
-        near = math.inf
-        bin_x, bin_y = int(x // REACH_UM), int(y // REACH_UM)
-        for dx in (-1, 0, 1):
-            for dy in (-1, 0, 1):
-                for gx, gy in bins.get((bin_x + dx, bin_y + dy), []):
-                    near = min(near, math.hypot(gx - x, gy - y))
-        if near > REACH_UM:
-            far += 1
-        if near > worst[0]:
-            worst = (near, name)
-    check("reach", cells > 0 and far == 0,
-          "%d standard cells, %d farther than %.0f um from a complete group; farthest %.1f um (%s)"
-          % (cells, far, REACH_UM, worst[0], worst[1]))
+        points.append((name,) + centre(component["box"]))
+
+    # Reach from every standard cell to a complete group, on the base
+    if not used:
+        bins = {}
+        for key, (x, y) in complete.items():
+            bins.setdefault((int(x // REACH_UM), int(y // REACH_UM)), []).append((x, y))
+        worst = (0.0, None)
+        far = 0
+        for name, x, y in points:
+            near = math.inf
+            bin_x, bin_y = int(x // REACH_UM), int(y // REACH_UM)
+            for dx in (-1, 0, 1):
+                for dy in (-1, 0, 1):
+                    for gx, gy in bins.get((bin_x + dx, bin_y + dy), []):
+                        near = min(near, math.hypot(gx - x, gy - y))
+            if near > REACH_UM:
+                far += 1
+            if near > worst[0]:
+                worst = (near, name)
+        check("reach", len(points) > 0 and far == 0,
+              "%d standard cells, %d farther than %.0f um from a complete group; farthest %.1f um (%s)"
+              % (len(points), far, REACH_UM, worst[0], worst[1]))
+
+    # Reach from every standard cell to a free spare of each kind
+    check_kinds(points, groups, components, used)
 
     # Ties, fanout, placement, clock and scan
     floating, untied, fanout, loose, unclocked, scanned = [], [], [], [], [], []
@@ -252,6 +259,104 @@ def check_groups(components, nets, pin_net, masters, used=frozenset()):
                                ("scan", scanned, "spare pins on a scan net")):
         check(label, not found, "%d %s%s" % (len(found), text, (" (%s)" % ", ".join(found[:3])) if found else ""))
     return spare_set
+
+
+def nearest_sites(points, sites, size=50.0):
+    """Distance to the nearest site, and its index, for every point."""
+    bins = {}
+    for index, (x, y) in enumerate(sites):
+        bins.setdefault((int(x // size), int(y // size)), []).append(index)
+    result = [(math.inf, None)] * len(points)
+    if not bins:
+        return result
+    low_x, high_x = min(key[0] for key in bins), max(key[0] for key in bins)
+    low_y, high_y = min(key[1] for key in bins), max(key[1] for key in bins)
+    members = {}
+    for index, (x, y) in enumerate(points):
+        members.setdefault((int(x // size), int(y // size)), []).append(index)
+
+    for (bin_x, bin_y), indices in members.items():
+        # Rings of bins until no farther ring can hold a nearer site
+        x0, y0 = bin_x * size, bin_y * size
+        x1, y1 = x0 + size, y0 + size
+        last = max(bin_x - low_x, high_x - bin_x, bin_y - low_y, high_y - bin_y)
+        found = []
+        bound = math.inf
+        ring = 0
+        while True:
+            if ring == 0:
+                keys = [(bin_x, bin_y)]
+            else:
+                keys = [(bin_x + step, bin_y + side) for step in range(-ring, ring + 1) for side in (-ring, ring)]
+                keys += [(bin_x + side, bin_y + step) for step in range(-ring + 1, ring) for side in (-ring, ring)]
+            for key in keys:
+                for index in bins.get(key, ()):
+                    x, y = sites[index]
+                    gap_x = max(x0 - x, 0.0, x - x1)
+                    gap_y = max(y0 - y, 0.0, y - y1)
+                    found.append((gap_x * gap_x + gap_y * gap_y, index))
+                    span_x = max(x - x0, x1 - x)
+                    span_y = max(y - y0, y1 - y)
+                    bound = min(bound, span_x * span_x + span_y * span_y)
+            if ring >= last or (ring * size) ** 2 >= bound:
+                break
+            ring += 1
+        candidates = [(sites[index][0], sites[index][1], index) for gap, index in found if gap <= bound]
+
+        for point in indices:
+            x, y = points[point]
+            best, nearest = math.inf, None
+            for site_x, site_y, index in candidates:
+                distance = (site_x - x) ** 2 + (site_y - y) ** 2
+                if distance < best:
+                    best, nearest = distance, index
+            result[point] = (math.sqrt(best), nearest)
+    return result
+
+
+def check_kinds(points, groups, components, used):
+    """Largest distance from a standard cell to a free spare of each kind."""
+    places = [(x, y) for name, x, y in points]
+    rows = []
+    far = set()
+    worst = (0.0, None, None)
+    for kind in GROUP:
+        spares = [name for cells in groups.values() for spare_kind, name in cells
+                  if spare_kind == kind and components[name]["box"]]
+        sites = [centre(components[name]["box"]) for name in spares]
+        base = nearest_sites(places, sites)
+        fixed = base
+        if used and any(name in used for name in spares):
+            free = [index for index, name in enumerate(spares) if name not in used]
+            again = [point for point, (distance, index) in enumerate(base) if index is None or spares[index] in used]
+            renewed = nearest_sites([places[point] for point in again], [sites[index] for index in free])
+            fixed = list(base)
+            for point, (distance, index) in zip(again, renewed):
+                fixed[point] = (distance, None if index is None else free[index])
+        row = [kind]
+        for column in ((base, fixed) if used else (base,)):
+            point = max(range(len(points)), key=lambda index: column[index][0]) if points else None
+            row += [column[point][0], points[point][0]] if point is not None else [math.inf, None]
+        rows.append(row)
+        if used:
+            far.update(point for point, (distance, index) in enumerate(fixed) if distance > KIND_REACH_UM)
+            if row[3] > worst[0]:
+                worst = (row[3], kind, row[4])
+
+    # Per-kind table
+    print("                 nearest free spare of each kind, largest distance from a standard cell")
+    if used:
+        print("                 %-6s %8s  %-44s %8s  %s" % ("kind", "base um", "farthest cell", "fixed um",
+                                                           "farthest cell"))
+        for kind, base_um, base_cell, fixed_um, fixed_cell in rows:
+            print("                 %-6s %8.1f  %-44s %8.1f  %s" % (kind, base_um, base_cell, fixed_um, fixed_cell))
+        check("reach after fix", len(points) > 0 and not far and all(math.isfinite(row[3]) for row in rows),
+              "%d standard cells, %d farther than %.0f um from a free spare of some kind; farthest %.1f um "
+              "from a %s (%s)" % (len(points), len(far), KIND_REACH_UM, worst[0], worst[1], worst[2]))
+    else:
+        print("                 %-6s %8s  %s" % ("kind", "base um", "farthest cell"))
+        for kind, base_um, base_cell in rows:
+            print("                 %-6s %8.1f  %s" % (kind, base_um, base_cell))
 
 
 def check_chains(components, nets, pin_net, spare_set):

@@ -20,8 +20,8 @@ trap 'rm -rf "$work"' EXIT
 status=0
 
 expect_miss() {
-  local name=$1 check=$2 def=$3
-  if $python flow/spare_check.py --def "$def" --rtl "$rtl" > "$work/$name.log" 2>&1; then
+  local name=$1 check=$2 def=$3 used=${4:-}
+  if $python flow/spare_check.py --def "$def" --rtl "$rtl" ${used:+--used "$used"} > "$work/$name.log" 2>&1; then
     echo "FAIL: $name passed the check"
     status=1
   elif ! grep -q "^$check .*FAIL" "$work/$name.log"; then
@@ -40,6 +40,19 @@ expect_miss no_spares groups "$without"
 group=$(grep -o -m1 'spare_x[0-9]*_y[0-9]*_mux2_0' "$layout")
 sed -e "/^ *- $group /,/;/d" "$layout" > "$work/missing.def"
 expect_miss missing_cell groups "$work/missing.def"
+
+# Every multiplexer within 400 um of that group taken by a fix
+group_x=$(echo "$group" | sed -E 's/^spare_x0*([0-9]+)_.*/\1/')
+group_y=$(echo "$group" | sed -E 's/^spare_x[0-9]+_y0*([0-9]+)_.*/\1/')
+grep -o -E 'spare_x[0-9]+_y[0-9]+_mux2_[0-9]+' "$layout" | sort -u \
+  | awk -F_ -v x="$group_x" -v y="$group_y" '
+      { dx = substr($2, 2) - x; dy = substr($3, 2) - y
+        if (dx <= 400 && dx >= -400 && dy <= 400 && dy >= -400) print }' > "$work/mux2_taken.txt"
+if [ ! -s "$work/mux2_taken.txt" ]; then
+  echo "FAIL: no multiplexers near $group"
+  status=1
+fi
+expect_miss mux2_taken "reach after fix" "$layout" "$work/mux2_taken.txt"
 
 # Every group of one half of the core removed
 sed -E -e '/^ *- spare_x0[0-9]{3}_y[0-9]+_[a-z0-9]+_[0-9]+ /,/;/d' "$layout" > "$work/half.def"
