@@ -35,7 +35,7 @@ help:
 	@echo "make flow-checks constraints, macros and supplies of the placed design"
 	@echo "make equiv      equivalence of the placed netlist with the RTL"
 	@echo "make early      signoff --early on the placed DEF"
-	@echo "make signoff    the whole sign-off runs of release 1.0, the release 1.1 ECO, the 125 MHz grade and the spare-cell base"
+	@echo "make signoff    the whole sign-off runs of release 1.0, the release 1.1 ECO, the 125 MHz grade, the spare-cell base and rev2"
 	@echo "make eco-layout the release 1.1 ECO on the release 1.0 layout"
 	@echo "make eco-gds    the GDS of the ECO layout"
 	@echo "make eco-mutants the ECO's function checks and mutants"
@@ -68,6 +68,16 @@ help:
 	@echo "make spare-map          the spare-cell map of the base's final layout"
 	@echo "make spare-fill-timing  every endpoint of the base timed with its drawn fill"
 	@echo "make spare-trial        a trial metal-only fix of the base: own checks and the sign-off's fix checks"
+	@echo "make rev2-bench         function checks of revision 0x02 of the base, at 8.0 ns"
+	@echo "make rev2-mutants       rev2's function checks and mutants"
+	@echo "make rev2-coverage      rev2's coverage"
+	@echo "make rev2-frame-count   the frame sequencer's saturation test, on rev2 and on the base"
+	@echo "make rev2-base-cases    rev2's new bench cases on the base's sources, where they must fail"
+	@echo "make rev2-layout        rev2's metal-only fix of the base's final layout"
+	@echo "make rev2-gds           rev2's filled GDS and sign-off database"
+	@echo "make rev2-own-checks    scan shift, reset X, clock, IR hot spots, reset, spare and GDS checks of rev2"
+	@echo "make rev2-map           rev2's spare-cell map and layout picture with the used spares marked"
+	@echo "make rev2-fill-timing   every endpoint of rev2 timed with its drawn fill"
 
 # ----------------------------------------------------------------------------
 # Content stamps: a stage reruns when the content of its inputs changes
@@ -133,6 +143,7 @@ include flow/fill_timing.mk
 include flow/grade.mk
 include flow/spare.mk
 include flow/spare_trial.mk
+include flow/rev2.mk
 
 # ----------------------------------------------------------------------------
 # Equivalence and early sign-off of the placed design
@@ -149,9 +160,12 @@ early: $(FLOW_DIR)/3_detail_place.odb
 # ----------------------------------------------------------------------------
 # CI
 # ----------------------------------------------------------------------------
+# The grade's bench is left out: its sources are the base's but for the
+# revision ties, and spare-bench runs them.
 test: model-test mutants coverage eco-mutants eco-coverage place flow-checks equiv early check-floorplan \
-      grade-bench grade-place grade-flow-checks grade-early grade-equiv grade-check-floorplan \
-      spare-bench spare-place spare-flow-checks spare-early spare-equiv spare-check-floorplan
+      grade-place grade-flow-checks grade-early grade-equiv grade-check-floorplan \
+      spare-bench spare-place spare-flow-checks spare-early spare-equiv spare-check-floorplan \
+      rev2-mutants rev2-frame-count
 
 # ----------------------------------------------------------------------------
 # Whole sign-off, from the layout to GDS
@@ -230,19 +244,19 @@ pinout:
 	$(PYTHON) flow/pinout.py --def $(FLOW_DIR)/6_final.def --doc $(PINOUT_DOC)
 
 # ----------------------------------------------------------------------------
-# Whole sign-off of the four layouts
+# Whole sign-off of the five layouts
 # ----------------------------------------------------------------------------
 # No more than two sign-off runs share the memory (each takes 10 to 21 GB,
 # and four at once were killed): release 1.0 and the release 1.1 ECO start
-# side by side, and the 125 MHz grade and the spare-cell base each start as
-# soon as a run ends. Each run has its own folder, and its log is kept beside
+# side by side, and the 125 MHz grade, the spare-cell base and its revision
+# 0x02 each start as soon as a run ends. Each run has its own folder, and its log is kept beside
 # it. The project's own checks all run, even where the sign-off or one of
 # them fails, and any failure fails the target.
 # The memory in use is logged every 5 s from the first layout stage on.
-SIGNOFF_LAYOUTS := gds $(FLOW_DIR)/6_final_db.odb eco-gds grade-gds spare-gds
+SIGNOFF_LAYOUTS := gds $(FLOW_DIR)/6_final_db.odb eco-gds grade-gds spare-gds rev2-gds $(REV2_NETLIST)
 SIGNOFF_RUN      = $(SIGNOFF_EXE) run $(1) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(2) \
                    > $(BUILD)/signoff/$(2).log 2>&1
-SIGNOFF_NAMES   := cachalot cachalot_eco1 cachalot_125mhz cachalot_125mhz_spare
+SIGNOFF_NAMES   := cachalot cachalot_eco1 cachalot_125mhz cachalot_125mhz_spare cachalot_125mhz_rev2
 
 signoff:
 	@mkdir -p $(BUILD)/signoff
@@ -256,6 +270,8 @@ signoff:
 	$(call SIGNOFF_RUN,$(GRADE_CONFIG),cachalot_125mhz) & running="$$running $$!"; \
 	wait -n -p ended $$running || status=1; running=$$(printf "%s " $$running | tr " " "\n" | grep -vx "$$ended"); \
 	$(call SIGNOFF_RUN,$(SPARE_CONFIG),cachalot_125mhz_spare) & running="$$running $$!"; \
+	wait -n -p ended $$running || status=1; running=$$(printf "%s " $$running | tr " " "\n" | grep -vx "$$ended"); \
+	$(call SIGNOFF_RUN,$(REV2_CONFIG),cachalot_125mhz_rev2) & running="$$running $$!"; \
 	for run in $$running; do \
 	  wait $$run || status=1; \
 	done; \
@@ -266,6 +282,7 @@ signoff:
 	$(MAKE) -k eco-own-checks eco-check-floorplan || status=1; \
 	$(MAKE) -k grade-own-checks grade-check-floorplan || status=1; \
 	$(MAKE) -k spare-own-checks spare-check-floorplan || status=1; \
+	$(MAKE) -k rev2-own-checks rev2-check-floorplan rev2-frame-count || status=1; \
 	exit $$status
 
 clean:

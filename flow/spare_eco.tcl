@@ -261,6 +261,123 @@ proc eco_buffer_loads {inst_name pin} {
 }
 
 # ----------------------------------------------------------------------------
+# Gate-level edits
+# ----------------------------------------------------------------------------
+# A net by name; a name that the design lacks makes a new net.
+proc eco_net {name} {
+  global block
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block $name]
+    if {$net eq "NULL"} {
+      eco_error "cannot make net $name"
+    }
+  }
+  return $net
+}
+
+# Spares are taken near the centre of the logic that a fix changes.
+set eco_anchor {0 0}
+proc eco_anchor {names} {
+  global eco_anchor
+  set sx 0.0
+  set sy 0.0
+  foreach name $names {
+    lassign [inst_centre [find_inst $name]] x y
+    set sx [expr {$sx + $x}]
+    set sy [expr {$sy + $y}]
+  }
+  set eco_anchor [list [expr {$sx / [llength $names]}] [expr {$sy / [llength $names]}]]
+}
+
+# A spare of a kind takes the connections given as pin and net pairs;
+# tiehi and tielo name its group's tie nets.
+proc eco_cell {kind connections} {
+  global eco_anchor
+  lassign $eco_anchor x y
+  set spare [nearest_spare $kind $x $y]
+  foreach {pin name} $connections {
+    set iterm [find_iterm $spare $pin]
+    if {$name in {tiehi tielo}} {
+      set net [group_tie_net $spare $name]
+    } else {
+      set net [eco_net $name]
+    }
+    if {[$iterm getNet] ne $net} {
+      reconnect $iterm $net
+    }
+  }
+  eco_note "[$spare getName]: [string trim [regsub -all {\s+} $connections " "]]"
+  return [$spare getName]
+}
+
+# A logic pin moves to another net
+proc eco_connect {inst_name pin name} {
+  reconnect [find_iterm [find_inst $inst_name] $pin] [eco_net $name]
+  eco_note "$inst_name/$pin to $name"
+}
+
+# The net on a pin of the instance nearest to another, among those whose
+# names match a pattern
+proc eco_nearest_pin_net {near_name pattern pin} {
+  global block
+  lassign [inst_centre [find_inst $near_name]] x y
+  set best ""
+  set best_distance 1e30
+  foreach inst [$block getInsts] {
+    if {![string match $pattern [$inst getName]]} {
+      continue
+    }
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    lassign [inst_centre $inst] cx cy
+    set distance [expr {hypot($cx - $x, $cy - $y)}]
+    if {$distance < $best_distance} {
+      set best [[$iterm getNet] getName]
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    eco_error "no $pattern with a net on $pin"
+  }
+  return $best
+}
+
+# A logic pin held at a constant goes to the nearest spare group's tie net
+# of that level with fewer than eight loads, and its tie cell counts as used.
+proc eco_tie {inst_name pin level} {
+  global block spare_pattern spare_used
+  set inst [find_inst $inst_name]
+  lassign [inst_centre $inst] x y
+  set best ""
+  set best_distance 1e30
+  foreach tie [$block getInsts] {
+    if {![regexp $spare_pattern [$tie getName]] || [[$tie getMaster] getName] ne "sg13g2_$level"} {
+      continue
+    }
+    set net [[find_iterm $tie [dict get {tielo L_LO tiehi L_HI} $level]] getNet]
+    if {$net eq "NULL" || [llength [$net getITerms]] - 1 >= 8} {
+      continue
+    }
+    lassign [inst_centre $tie] cx cy
+    set distance [expr {hypot($cx - $x, $cy - $y)}]
+    if {$distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    eco_error "no $level net with room"
+  }
+  reconnect [find_iterm $inst $pin] $best
+  set tie [[$best getFirstOutput] getInst]
+  dict set spare_used [$tie getName] [format "%.1f um from the logic it serves" [expr {$best_distance / $::dbu}]]
+  eco_note [format "%s/%s to %s, %.1f um away" $inst_name $pin [$best getName] [expr {$best_distance / $::dbu}]]
+}
+
+# ----------------------------------------------------------------------------
 # Edits and their check
 # ----------------------------------------------------------------------------
 global_route -start_incremental

@@ -15,6 +15,8 @@ def main():
     parser.add_argument("--def", dest="layout", required=True, help="final DEF")
     parser.add_argument("--map", required=True, help="map, one spare cell a line")
     parser.add_argument("--boxes", help="group outlines in um, for the layout picture")
+    parser.add_argument("--used", help="spare cells taken by a fix, one name a line: the map marks them, and the "
+                        "boxes are theirs")
     arguments = parser.parse_args()
     try:
         masters = spare_check.read_lef(spare_check.lef_paths())
@@ -23,7 +25,20 @@ def main():
         print(f"spare map: FAIL: {error}")
         return 1
 
+    used = set()
+    if arguments.used:
+        try:
+            used = {line.split()[0] for line in open(arguments.used) if line.strip() and not line.startswith("#")}
+        except OSError as error:
+            print(f"spare map: FAIL: {error}")
+            return 1
+        unknown = sorted(name for name in used if name not in components or not spare_check.SPARE_NAME.match(name))
+        if unknown:
+            print(f"spare map: FAIL: used cells that are not spares of the layout: {', '.join(unknown[:3])}")
+            return 1
+
     rows = []
+    used_boxes = {}
     groups = {}
     for name, component in components.items():
         found = spare_check.SPARE_NAME.match(name)
@@ -34,7 +49,10 @@ def main():
             return 1
         group = "x%s_y%s" % (found.group(1), found.group(2))
         x0, y0, x1, y1 = component["box"]
-        rows.append((group, found.group(3), name, component["master"], x0, y0, component["orient"]))
+        state = ("used" if name in used else "free",) if arguments.used else ()
+        rows.append((group, found.group(3), name, component["master"], x0, y0, component["orient"]) + state)
+        if name in used:
+            used_boxes[name] = (x0, y0, x1, y1)
         box = groups.get(group, (x0, y0, x1, y1))
         groups[group] = (min(box[0], x0), min(box[1], y0), max(box[2], x1), max(box[3], y1))
     if not rows:
@@ -46,15 +64,20 @@ def main():
                      % os.path.basename(arguments.layout))
         stream.write("# Locations are the lower-left corners in um. Inputs are tied to the group's tie cells\n")
         stream.write("# and outputs are open.\n")
-        stream.write("%-12s %-6s %-40s %-18s %10s %10s %s\n" % ("group", "kind", "instance", "cell", "x_um", "y_um",
-                                                                "orient"))
+        if arguments.used:
+            stream.write("# A used cell serves a fix and is no longer free.\n")
+        header = ("group", "kind", "instance", "cell", "x_um", "y_um", "orient") + (("state",) if arguments.used else ())
+        line = "%-12s %-6s %-40s %-18s %10s %10s %-6s" + (" %s" if arguments.used else "")
+        stream.write((line % header).rstrip() + "\n")
+        line = line.replace("%10s", "%10.2f")
         for row in sorted(rows):
-            stream.write("%-12s %-6s %-40s %-18s %10.2f %10.2f %s\n" % row)
+            stream.write((line % row).rstrip() + "\n")
     if arguments.boxes:
         with open(arguments.boxes, "w") as stream:
-            for group, box in sorted(groups.items()):
-                stream.write("%s %.2f %.2f %.2f %.2f\n" % ((group,) + box))
-    print(f"spare map: {len(rows)} cells in {len(groups)} groups written to {arguments.map}")
+            for label, box in sorted(used_boxes.items() if arguments.used else groups.items()):
+                stream.write("%s %.2f %.2f %.2f %.2f\n" % ((label,) + box))
+    print(f"spare map: {len(rows)} cells in {len(groups)} groups written to {arguments.map}"
+          + (f", {len(used)} used" if arguments.used else ""))
     return 0
 
 
