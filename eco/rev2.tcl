@@ -11,26 +11,24 @@ eco_revision 0x02
 # ----------------------------------------------------------------------------
 # Lattice release of a bank that is not ready
 # ----------------------------------------------------------------------------
-# The release reaches the bank's free and ready bits only while the bank's
-# LAT_READY bit is set: release and ready[bank].
+# The release register takes the write's decode (net106370) only while the
+# written bank's LAT_READY bit is set: decode and ready[cmd_data_q[0]].
 eco_anchor {
   {u_core.u_frame_seq.lat_ready\[0\]$_DFF_PN0_}
   {u_core.u_frame_seq.lat_ready\[1\]$_DFF_PN0_}
+  {u_core.u_reg_ring.cmd_data_q\[0\]$_DFFE_PN0P_}
   u_core.u_reg_ring.lat_release_q$_DFF_PN0_
-  u_core.u_reg_ring.lat_release_bank_q$_DFFE_PN0P_
-  _32120_
-  _46460_
+  rebuffer106370
 }
 eco_cell mux2 {
   A0 {u_core.u_frame_seq.lat_ready\[0\]}
   A1 {u_core.u_frame_seq.lat_ready\[1\]}
-  S  u_core.u_reg_ring.lat_release_bank_q
+  S  {u_core.u_reg_ring.cmd_data_q\[0\]}
   X  rev2_release_ready
 }
-eco_cell nand2 {A rev2_release_ready B u_core.u_reg_ring.lat_release_q Y rev2_release_n}
+eco_cell nand2 {A rev2_release_ready B net106370 Y rev2_release_n}
 eco_cell inv   {A rev2_release_n Y rev2_release}
-eco_connect _32120_ B_N rev2_release
-eco_connect _46460_ A1  rev2_release
+eco_connect u_core.u_reg_ring.lat_release_q$_DFF_PN0_ D rev2_release
 
 # ----------------------------------------------------------------------------
 # START clears ARCS

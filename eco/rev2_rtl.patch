@@ -27,17 +27,6 @@ five register-interface fixes, each made on the base's layout by metal alone
            end
          end
  
-@@ -610,7 +612,9 @@
-         ready_next[lat_index[9]] = 1'b1;
-       end
-     end
--    if (lat_release) begin
-+    // A release of a bank that is not ready is ignored, also in the cycle in
-+    // which the writer fills that bank.
-+    if (lat_release && lat_ready[lat_release_bank]) begin
-       free_next[lat_release_bank]  = 1'b1;
-       ready_next[lat_release_bank] = 1'b0;
-     end
 --- a/rtl/reg_ring.sv
 +++ b/rtl/reg_ring.sv
 @@ -109,7 +109,7 @@
@@ -68,7 +57,18 @@ five register-interface fixes, each made on the base's layout by metal alone
    // ==========================================================================
    // Core domain: lattice readout and BIST control
    // ==========================================================================
-@@ -649,7 +661,12 @@
+@@ -609,7 +621,9 @@
+       bist_clean_q       <= 1'b0;
+     end else begin
+       lat_rd_req_q  <= access & lattice_access;
+-      lat_release_q <= write_to(write_strobe, cmd_addr_q, ADDR_LAT_RELEASE);
++      // A release of a bank whose LAT_READY bit reads 0 in the write's cycle
++      // is ignored, also when the writer fills that bank in the same cycle.
++      lat_release_q <= write_to(write_strobe, cmd_addr_q, ADDR_LAT_RELEASE) & lat_ready[cmd_data_q[0]];
+       if (write_to(write_strobe, cmd_addr_q, ADDR_LAT_RELEASE)) begin
+         lat_release_bank_q <= cmd_data_q[0];
+       end
+@@ -649,7 +663,12 @@
    logic [31:0] status_value;
    logic [31:0] bist_status_value;
  
@@ -82,7 +82,7 @@ five register-interface fixes, each made on the base's layout by metal alone
    assign bist_status_value = {5'b0, bist_fail, 14'b0, bist_pass_q & bist_done_q, bist_done_q};
  
    always_comb begin
-@@ -664,7 +681,7 @@
+@@ -664,7 +683,7 @@
        ADDR_HIST_SHIFT:  read_value = {28'b0, hist_shift_q};
        ADDR_EPS_LIMIT:   read_value = {28'b0, eps_limit_q};
        ADDR_FRAME_COUNT: read_value = {16'b0, frame_count};
@@ -91,7 +91,7 @@ five register-interface fixes, each made on the base's layout by metal alone
        ADDR_CYCLES:      read_value = cycles_q;
        ADDR_MISS_STALLS: read_value = count_q[0];
        ADDR_COLL_STALLS: read_value = count_q[1];
-@@ -678,7 +695,7 @@
+@@ -678,7 +697,7 @@
        ADDR_LAT_INDEX:   read_value = {22'b0, lat_write_index};
        ADDR_LAT_ADDR:    read_value = {22'b0, lat_addr_q};
        ADDR_LAT_HI:      read_value = lat_hi_q;

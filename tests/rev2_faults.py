@@ -17,19 +17,19 @@ SOURCE = "eco/rev2_rtl.patch"
 # Hunks are counted from 0 in each file of the patch, in its order:
 # rtl/frame_seq.sv (0) and rtl/reg_ring.sv (1).
 FAULTS = {
-    "rev2_without_release_fix": ({(0, 1)}, None,
-                                 "the frame sequencer's release gate taken out of the fix, so a release of a\n"
-                                 "bank whose LAT_READY bit is 0 is applied again"),
+    "rev2_without_release_fix": ({(1, 2)}, None,
+                                 "the release gate taken out of the fix, so a release of a bank whose\n"
+                                 "LAT_READY bit is 0 is applied again"),
     "rev2_without_count_fix": ({(0, 0)}, None,
                                "FRAME_COUNT's saturation taken out of the fix, so the counter wraps to 0\n"
                                "after all ones again"),
-    "rev2_without_arcs_fix": ({(1, 1), (1, 3)}, None,
+    "rev2_without_arcs_fix": ({(1, 1), (1, 4)}, None,
                               "the ARCS clear at START taken out of the fix, so ARCS reads the last\n"
                               "utterance's figure after START again"),
-    "rev2_without_busy_fix": ({(1, 2)}, None,
+    "rev2_without_busy_fix": ({(1, 3)}, None,
                               "the STATUS fix taken out, so BUSY reads 1 during BIST and BIST_BUSY reads 0\n"
                               "in the cycle between the March test and the invalidation again"),
-    "rev2_without_bist_ctrl_fix": ({(1, 4)}, None,
+    "rev2_without_bist_ctrl_fix": ({(1, 5)}, None,
                                    "the BIST_CTRL read fix taken out, so BIST_CTRL[0] reads 1 during BIST\n"
                                    "again"),
     "rev2_revision_value": (set(), ("+  localparam logic [7:0]  REVISION     = 8'h02;",
@@ -78,7 +78,7 @@ def variant(preamble, files, dropped, replace):
 def main():
     original = open(SOURCE).read()
     preamble, files = split(original)
-    if [len(hunks) for _, _, hunks in files] != [2, 5]:
+    if [len(hunks) for _, _, hunks in files] != [1, 6]:
         sys.exit(f"rev2_faults: {SOURCE} no longer has the hunks this script names")
     with tempfile.TemporaryDirectory() as work:
         before = os.path.join(work, "before")
