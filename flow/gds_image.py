@@ -2,6 +2,7 @@
 # gds_image.py - picture of the whole filled GDS
 # ============================================================================
 # Run as: klayout -zz -r flow/gds_image.py -rd input=GDS -rd output=PNG [-rd markers=FILE]
+#   [-rd window=X0,Y0,X1,Y1] (um)
 
 import pya
 
@@ -56,6 +57,10 @@ if globals().get("markers"):
             kept_markers.append(marker)
     print(f"gds_image: {len(kept_markers)} boxes marked")
 
-view.zoom_fit()
+if globals().get("window"):
+    x0, y0, x1, y1 = (float(value) for value in window.split(","))
+    view.zoom_box(pya.DBox(x0, y0, x1, y1))
+else:
+    view.zoom_fit()
 view.save_image(output, PIXELS, PIXELS)
 print(f"gds_image: wrote {output}")

@@ -164,11 +164,17 @@ rev2-extra-drc: $(REV2_GDS) $(REV2_FLOW_DIR)/6_final_db.odb
 # ----------------------------------------------------------------------------
 # Spare-cell map with the used spares, and the layout picture
 # ----------------------------------------------------------------------------
+# The detail shows the register ring and frame sequencer, where the fixes are.
+REV2_WINDOW := 1350,1750,2000,2400
+
 rev2-map: $(REV2_GDS)
 	$(PYTHON) flow/spare_map.py --def $(REV2_FLOW_DIR)/6_final.def --map $(REV2_FLOW_DIR)/spare_map.txt \
 	  --used $(REV2_FLOW_DIR)/spare_used.txt --boxes $(REV2_FLOW_DIR)/spare_used_boxes.txt
 	$(LAYOUT_EDITOR) -zz -r flow/gds_image.py -rd input=$(abspath $(REV2_GDS)) \
 	  -rd markers=$(abspath $(REV2_FLOW_DIR))/spare_used_boxes.txt -rd output=$(abspath $(REV2_FLOW_DIR))/layout_rev2.png
+	$(LAYOUT_EDITOR) -zz -r flow/gds_image.py -rd input=$(abspath $(REV2_GDS)) -rd window=$(REV2_WINDOW) \
+	  -rd markers=$(abspath $(REV2_FLOW_DIR))/spare_used_boxes.txt \
+	  -rd output=$(abspath $(REV2_FLOW_DIR))/layout_rev2_detail.png
 
 # ----------------------------------------------------------------------------
 # Every endpoint timed with the drawn fill of rev2's GDS

@@ -37,6 +37,23 @@ proc cell_snapshot {} {
 }
 set cells_before [cell_snapshot]
 
+# Routed wire length in um, of the given nets or of every net
+proc wire_length {{nets {}}} {
+  global block dbu
+  if {$nets eq {}} {
+    set nets [$block getNets]
+  }
+  set length 0
+  foreach net $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      incr length [$wire getLength]
+    }
+  }
+  return [expr {double($length) / $dbu}]
+}
+set length_before [wire_length]
+
 # ----------------------------------------------------------------------------
 # Look-ups
 # ----------------------------------------------------------------------------
@@ -419,6 +436,7 @@ foreach inst [$block getInsts] {
 # ----------------------------------------------------------------------------
 # Route of the touched nets
 # ----------------------------------------------------------------------------
+set touched_before [wire_length [dict values $touched]]
 foreach net [dict values $touched] {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
@@ -513,6 +531,10 @@ foreach name [lsort [dict keys $touched]] {
   puts $report "  $name"
 }
 puts $report ""
+puts $report [format "Wire of the nets routed again: %.1f um before, %.1f um after" $touched_before \
+                [wire_length [dict values $touched]]]
+puts $report [format "Wire of the design: %.1f um before, %.1f um after, %+.1f um" $length_before [wire_length] \
+                [expr {[wire_length] - $length_before}]]
 puts $report "Cells added, removed, moved or resized: none ([dict size $cells_before] cells as in the base)"
 puts $report "Routing violations $drc_count, antenna violations $antenna_count"
 close $report
