@@ -183,6 +183,7 @@ HANDOFF_DIR       := $(BUILD)/handoff
 HANDOFF_FLOW      ?= $(ECO_FLOW_DIR)
 HANDOFF_GRADE_DIR := $(HANDOFF_DIR)/125mhz
 HANDOFF_SPARE_DIR := $(HANDOFF_DIR)/125mhz_spare
+HANDOFF_REV2_DIR  := $(HANDOFF_DIR)/125mhz_rev2
 HANDOFF_CORNERS   := slow typ fast
 HANDOFF_SDC       := $(filter-out $(FLOW_SDC),$(wildcard constraints/*.sdc))
 HANDOFF_FILES     := 6_final.odb 6_final.def 6_final_db.odb $(GDS_TOP).gds
@@ -216,9 +217,10 @@ endef
 
 # The views of the release 1.1 ECO layout, and HANDOFF_FLOW = build/flow
 # gives release 1.0's. The 125 MHz grade's views follow in a folder of their
-# own, and those of the spare-cell base with its spare-cell map in a third.
-# Their copies of the core clock's constraints state the 125 MHz period and
-# uncertainty, since a reader of the views sets no environment.
+# own, those of the spare-cell base with its spare-cell map in a third, and
+# those of its revision 0x02, with the map marking the used spares, in a
+# fourth. Their copies of the core clock's constraints state the 125 MHz
+# period and uncertainty, since a reader of the views sets no environment.
 handoff:
 	$(call handoff_views,$(HANDOFF_FLOW),$(HANDOFF_DIR),)
 	$(call handoff_views,$(GRADE_FLOW_DIR),$(HANDOFF_GRADE_DIR),$(GRADE_ENV))
@@ -235,8 +237,16 @@ handoff:
 	@grep -qx "set core_period_ns *$(GRADE_PERIOD_NS)" $(HANDOFF_SPARE_DIR)/sdc/clocks_func.sdc || \
 	  { echo "handoff: the base's clocks_func.sdc does not set its core clock"; exit 1; }
 	$(PYTHON) flow/spare_map.py --def $(SPARE_FLOW_DIR)/6_final.def --map $(HANDOFF_SPARE_DIR)/spare_map.txt
+	$(call handoff_views,$(REV2_FLOW_DIR),$(HANDOFF_REV2_DIR),$(GRADE_ENV))
+	sed -i -e 's/^set core_period_ns .*/set core_period_ns      $(GRADE_PERIOD_NS)/' \
+	  -e 's/^set core_setup_unc_ns .*/set core_setup_unc_ns   $(GRADE_SETUP_UNCERTAINTY_NS)/' \
+	  $(HANDOFF_REV2_DIR)/sdc/clocks_func.sdc
+	@grep -qx "set core_period_ns *$(GRADE_PERIOD_NS)" $(HANDOFF_REV2_DIR)/sdc/clocks_func.sdc || \
+	  { echo "handoff: rev2's clocks_func.sdc does not set its core clock"; exit 1; }
+	$(PYTHON) flow/spare_map.py --def $(REV2_FLOW_DIR)/6_final.def --map $(HANDOFF_REV2_DIR)/spare_map.txt \
+	  --used $(REV2_FLOW_DIR)/spare_used.txt
 	@ls -l $(HANDOFF_DIR) $(HANDOFF_DIR)/sdc $(HANDOFF_GRADE_DIR) $(HANDOFF_GRADE_DIR)/sdc \
-	  $(HANDOFF_SPARE_DIR) $(HANDOFF_SPARE_DIR)/sdc
+	  $(HANDOFF_SPARE_DIR) $(HANDOFF_SPARE_DIR)/sdc $(HANDOFF_REV2_DIR) $(HANDOFF_REV2_DIR)/sdc
 
 # Pad table of the integration notes, from the final DEF
 pinout:

@@ -28,7 +28,7 @@ eco_cell mux2 {
 }
 eco_cell nand2 {A rev2_release_ready B net106370 Y rev2_release_n}
 eco_cell inv   {A rev2_release_n Y rev2_release}
-eco_connect u_core.u_reg_ring.lat_release_q$_DFF_PN0_ D rev2_release
+eco_connect {u_core.u_reg_ring.lat_release_q$_DFF_PN0_} D rev2_release
 
 # ----------------------------------------------------------------------------
 # START clears ARCS
@@ -59,7 +59,8 @@ foreach load {rebuffer106378 rebuffer106379 rebuffer106380 _43845_} {
 # ----------------------------------------------------------------------------
 # The frame counter's step enable (_05206_) is held off at all ones (bit 15
 # and the carry _18814_), and its hold select, shared with OFFSET in the
-# base, gets a copy of its own made from the held-off step.
+# base, gets a copy of its own made from the held-off step. Its eight loads
+# take two drivers, within the kit's fanout limit.
 eco_anchor {
   {u_core.u_frame_seq.frame_count\[15\]$_DFFE_PN0P_}
   _46007_
@@ -74,12 +75,16 @@ eco_cell o21ai {A1 rev2_count_top_n A2 _18814_ B1 _05206_ Y rev2_count_step_n}
 eco_cell inv   {A rev2_count_step_n Y rev2_count_step}
 eco_cell o21ai {A1 net104128 A2 rev2_count_step B1 net101962 Y rev2_count_hold}
 eco_cell inv   {A rev2_count_hold Y rev2_count_hold_n}
+eco_cell inv   {A rev2_count_hold_n Y rev2_count_hold_copy}
 eco_connect _33059_ A  rev2_count_step
 eco_connect _33063_ A  rev2_count_step
 eco_connect _45973_ A2 rev2_count_step
 eco_connect _45958_ A  rev2_count_hold_n
-foreach {load pin} {_45961_ A _45964_ B _45968_ A2 _45973_ B2 _33060_ A1 _45976_ A _46000_ B1 _46012_ A2} {
+foreach {load pin} {_45961_ A _45964_ B _45968_ A2 _45973_ B2} {
   eco_connect $load $pin rev2_count_hold
+}
+foreach {load pin} {_33060_ A1 _45976_ A _46000_ B1 _46012_ A2} {
+  eco_connect $load $pin rev2_count_hold_copy
 }
 
 # ----------------------------------------------------------------------------

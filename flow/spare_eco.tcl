@@ -335,7 +335,8 @@ proc eco_connect {inst_name pin name} {
 }
 
 # The net on a pin of the instance nearest to another, among those whose
-# names match a pattern
+# names match a pattern, on a net with room for one more load within the
+# kit's fanout limit of eight
 proc eco_nearest_pin_net {near_name pattern pin} {
   global block
   lassign [inst_centre [find_inst $near_name]] x y
@@ -346,7 +347,7 @@ proc eco_nearest_pin_net {near_name pattern pin} {
       continue
     }
     set iterm [$inst findITerm $pin]
-    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [llength [[$iterm getNet] getITerms]] - 1 >= 8} {
       continue
     }
     lassign [inst_centre $inst] cx cy

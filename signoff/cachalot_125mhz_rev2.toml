@@ -42,10 +42,10 @@ max    = 0
 figure = "cells_resized"
 max    = 0
 
-# The edits of eco/rev2.tcl change the pins of 45 nets (spare_eco.rpt).
+# The edits of eco/rev2.tcl change the pins of 55 nets (spare_eco.rpt).
 [[goal]]
 figure = "nets_rerouted"
-max    = 53
+max    = 55
 
 # ----------------------------------------------------------------------------
 # Project faults
