@@ -283,3 +283,86 @@ following table. A case without a fix stays open in ``tb/pending``.
      - minor
      - None yet. Open.
      - ``tb/pending``
+
+Review of the register interface after release 1.3
+==================================================
+
+The RTL of release 1.3 (with ``eco/rtl.patch`` and ``eco/revision.patch``)
+was read against the Cachalot-WFST Interface, sections Counters and status,
+STATUS, Lattice readout and BIST_CTRL and BIST_STATUS. The reading found five
+places where the chip does not do what the interface states. Every release
+from 1.0 to 1.3 carries them, and no bench case covered any of them. Each
+case was then written as a bench case from the interface alone (or, for
+``FRAME_COUNT``, as an own test of the frame sequencer) and run on the 1.3
+sources, where each failed before a fix was written (run rev2-cases-01).
+Revision 0x02 of the base fixes all five by metal alone (run rev2-eco-01).
+The cases, the fixes and the covering tests are listed in the following
+table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 31 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - I1
+     - ``LAT_RELEASE`` of bank 0 written in the last cycle in which
+       ``LAT_READY0`` reads 0, as the writer stores record 511, frees the
+       bank unread. ``LAT_READY0`` stays 0, and the next frames overwrite
+       record 0 with no ``LAT_DROP``.
+     - critical
+     - The release register takes a write only while the written bank's
+       ``LAT_READY`` bit is set in the write's cycle (a spare mux2, NAND2 and
+       inverter).
+     - ``+test=lattice`` (releases 679 and 680 core cycles after the last
+       score word is taken, one at 681 that must free the bank, and releases
+       of banks that are not ready)
+   * - I2
+     - ``ARCS`` read after START and before the first emitting pass ends
+       returns the last utterance's figure (9 in the case).
+     - minor
+     - A spare flop set by START and cleared at the end of an emitting pass
+       holds the ``ARCS`` read select off, so the read returns 0. The
+       register itself keeps its figure, which is never read while the flop
+       is set.
+     - ``+test=pruning`` (counters read after a second START)
+   * - I3
+     - ``FRAME_COUNT`` wraps to 0 after 65,535 frames instead of holding
+       all ones.
+     - minor
+     - The counter's step enable is held off at all ones, and its hold
+       select gets a copy of its own, since the base shares it with
+       ``OFFSET``.
+     - ``tests/frame_count_tb.sv`` (``make rev2-frame-count``), since the
+       chip bench cannot reach 65,535 frames
+   * - I4
+     - ``BIST_CTRL[0]`` reads 1 during BIST and the invalidation after it.
+     - minor
+     - The read term's input is tied low from a spare group's tie-low cell.
+     - ``+test=bist`` (reads during March C-, during the invalidation and
+       after it)
+   * - I5
+     - ``STATUS.BUSY`` reads 1 during BIST and the invalidation (``STATUS``
+       0x300 during March C-), and ``STATUS.BIST_BUSY`` reads 0 in the core
+       cycle between the end of March C- and the invalidation (0x100, 5,127
+       cycles after the start). In release 1.3 only ``BUSY`` refuses a BIST
+       start in that cycle.
+     - major
+     - ``BIST_BUSY`` also covers that cycle (``bist_done``), and ``BUSY``
+       leaves out all of ``BIST_BUSY`` (a spare mux2 and AND-OR inverter).
+       The start condition is unchanged, so a start in that cycle is still
+       refused.
+     - ``+test=bistrace`` (``STATUS`` during March C- and the invalidation,
+       and a ``STATUS`` read and a BIST start each swept over core cycles
+       5,124 to 5,130 after the start)
+
+The BIST start written in the gap cycle does not fail on release 1.3,
+because ``BUSY`` is 1 there. The case is kept, since it catches a fix of
+``BUSY`` that leaves the gap open. A first fix of I1 gated the release at the
+frame sequencer with the ready bit of the cycle in which the release arrives,
+one cycle after the write. The lattice case still failed with it for a write
+in the last cycle that reads ``LAT_READY0`` as 0, and the fix was moved to the
+write's cycle.

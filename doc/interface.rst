@@ -253,9 +253,10 @@ Address    Name              Access  Reset         Content
 0x39       BIST_STATUS       RO      0x0           BIST result
 =========  ================  ======  ============  ==================================================
 
-Bits 7:0 of ``ID`` are the revision number, 0x01 in every release so far. On
+Bits 7:0 of ``ID`` are the revision number, 0x01 in releases 1.0 to 1.3. On
 the 125 MHz base of release 1.3 they come from tie cells, so a later revision
 can change them in the metal layers alone, and bits 31:8 stay 0xCA0C00.
+Revision 0x02 of that base (release 1.4) reads 0x02.
 
 Counters and status
 -------------------

@@ -878,7 +878,8 @@ finds the nearest spare of a kind from the names alone.
 Revision ties
 -------------
 
-The low byte of ``ID`` is the revision number, 0x01 on release 1.3. Each of
+The low byte of ``ID`` is the revision number, 0x01 on release 1.3 and 0x02
+on revision 0x02 of release 1.4. Each of
 its eight bits comes from a pair of a tie-high and a tie-low cell, both kept,
 and the bit's net is on the cell that gives 0x01. The layout places the eight
 pairs side by side in a block of two rows near the logic that reads them and
@@ -907,6 +908,31 @@ the patched RTL and with the RTL, and the layout, decks and timing of the
 changed design. The trial fix of run spare-trial-01 sets the revision to
 0x02 and adds two logic edits that keep the function, so that the fixed
 netlist must be equivalent to the RTL with the new revision.
+
+Revision 0x02 (release 1.4) is the first fix that changes the function. It
+corrects the five register-interface defects of the Cachalot-WFST Design
+Review, section Review of the register interface after release 1.3, with
+``eco/rev2_rtl.patch`` and the edits of ``eco/rev2.tcl``. Each fix acts where
+the register is read or where its enable is formed, written the same way in
+the RTL and in the gates, so that equivalence holds without a new
+synthesis of the base. The fixes use the spares of the following table. A
+fix that needs state takes the group's flop, which stays off the scan
+chains.
+
+===========================  ======================================  ===================================
+Fix                          Logic                                   Spare cells
+===========================  ======================================  ===================================
+Lattice release              write taken only while the written      mux2, nand2, inv
+                             bank's ``LAT_READY`` bit is set
+START clears ``ARCS``        flag set by START, cleared at a pass    dff, a21oi, inv, mux2
+                             end, holding the read select off
+``FRAME_COUNT`` saturates    step enable held off at all ones, and   2 o21ai, 3 inv
+                             a hold select of its own
+``STATUS.BUSY``,             ``BIST_BUSY`` also covers the cycle     mux2, a21oi
+``STATUS.BIST_BUSY``         after the March test, ``BUSY`` leaves
+                             it out
+``BIST_CTRL[0]`` reads 0     the read term's input tied low          a group's tie-low cell
+===========================  ======================================  ===================================
 
 Clock trees
 ===========
