@@ -78,7 +78,7 @@ fails = "bench"
 patch   = "eco/faults/rev2_without_count_fix.patch"
 build   = "make rev2-src"
 command = "make rev2-frame-count"
-says    = "FRAME COUNT FAIL"
+says    = "frame_count: FAIL"
 
 # The revision ties give 0x03 in place of 0x02, which the ID read of every
 # bench run must catch.
