@@ -88,6 +88,18 @@ build = "make rev2-src"
 fails = "bench"
 
 # ----------------------------------------------------------------------------
+# Coverage
+# ----------------------------------------------------------------------------
+# FRAME_COUNT reaches all ones after 65,535 frames, over a second of
+# simulated time, which the bench cannot reach. The frame sequencer's own
+# test (tests/frame_count_tb.sv, make rev2-frame-count) runs the saturated
+# branch, and the fault rev2_without_count_fix shows that it fails without.
+[[coverage.exclude]]
+module = "frame_seq"
+text   = ["if (!(&frame_count)) begin"]
+reason = "the saturated arm needs 65,535 frames; tests/frame_count_tb.sv covers it"
+
+# ----------------------------------------------------------------------------
 # Macros
 # ----------------------------------------------------------------------------
 
