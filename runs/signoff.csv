@@ -33,6 +33,23 @@ cachalot_125mhz,setup_slack_ns,0.489583
 cachalot_125mhz,synth_cells,36092
 cachalot_125mhz,timed_endpoints,89730
 cachalot_125mhz,wire_length_um,3.8611e+06
+cachalot_125mhz_rev2,bench_arcs_per_cycle,1
+cachalot_125mhz_rev2,bench_cycles,43339
+cachalot_125mhz_rev2,bench_virus_busy_from_ns,243774
+cachalot_125mhz_rev2,bench_virus_busy_to_ns,247723
+cachalot_125mhz_rev2,cell_area_um2,978156
+cachalot_125mhz_rev2,core_area_um2,4.60978e+06
+cachalot_125mhz_rev2,die_area_um2,8.9626e+06
+cachalot_125mhz_rev2,excepted_endpoints,17108
+cachalot_125mhz_rev2,exceptions,19
+cachalot_125mhz_rev2,hold_slack_ns,0.070106
+cachalot_125mhz_rev2,max_delays_ns,28
+cachalot_125mhz_rev2,period_ns,8
+cachalot_125mhz_rev2,power_mw,92.0314
+cachalot_125mhz_rev2,setup_slack_ns,0.38373
+cachalot_125mhz_rev2,synth_cells,35989
+cachalot_125mhz_rev2,timed_endpoints,89738
+cachalot_125mhz_rev2,wire_length_um,4.05173e+06
 cachalot_125mhz_spare,bench_arcs_per_cycle,1
 cachalot_125mhz_spare,bench_cycles,43339
 cachalot_125mhz_spare,bench_virus_busy_from_ns,243774
