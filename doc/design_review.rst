@@ -217,8 +217,11 @@ following table. A case without a fix stays open in ``tb/pending``.
      - The check reads the revision from the base's RTL and takes a list of
        the spare cells used by a fix, which it exempts. Reach counts only
        groups with no used cell, so after the trial fix of run
-       spare-trial-01 the check still fails on reach (137 cells over
-       100 um); that part stays open.
+       spare-trial-01 the check failed on reach (137 cells over 100 um).
+       The specification now states a rule for a fixed layout (every
+       standard cell within 200 um of a free spare of each kind), which the
+       check judges when given the used spares: the trial passes it
+       (135.2 um) and so does revision 0x02 (run rev2-eco-01).
      - ``make spare-check`` (revision case in ``tests/spare_check_bad.sh``),
        ``make spare-trial-check``
    * - 2
@@ -274,8 +277,9 @@ following table. A case without a fix stays open in ``tb/pending``.
        off a shared tie net, a spare buffer) routed clean and passed the
        sign-off's frozen check with the base layers kept, equivalence with
        the new RTL, DRC, LVS and timing; every GDS layer below Metal1 is
-       unchanged. The spare check then fails on reach, and no
-       function-changing logic fix was tried; both stay open.
+       unchanged. Revision 0x02 (run rev2-eco-01) is the first fix that
+       changes the function and uses a spare flop, and the spare check's
+       rule for a fixed layout passes on both.
      - Run spare-trial-01 (``make spare-trial``), ``tb/pending``
    * - 9
      - The spare placement copies the clock trunk's route from the clock

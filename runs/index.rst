@@ -8,8 +8,9 @@ is named; hold is the worst hold slack over both corners. A dash marks a
 figure that the stage does not give. Each run has a record of the same name
 in this folder, but eco-record, which ``eco-01.rst`` describes.
 ``signoff.csv`` holds the figures that the sign-off's ``--record`` wrote for
-its check ``record`` in run release-1.3, for all four configurations (the
-rows of 1.0, 1.1 and the grade as run release-1.2 wrote them).
+its check ``record`` in run release-1.4, for all five configurations (the
+rows of 1.0, 1.1 and the grade as run release-1.2 wrote them, and those of
+the base as run release-1.3 wrote them).
 
 .. list-table::
    :header-rows: 1
@@ -338,3 +339,54 @@ rows of 1.0, 1.1 and the grade as run release-1.2 wrote them).
      - -
      - 0
      - 0 cells added or moved, 11 nets routed again
+   * - rev2-cases-01
+     - ea2efbf
+     - the new register-interface cases on the 1.3 sources: four bench runs
+       fail (lattice, pruning, bist, bistrace) and the frame-count test fails
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - rev2-eco-01
+     - f335686 to eac75b6
+     - revision 0x02 by metal alone on the base's final layout: three
+       stages; the first whole sign-off failed fanout, a fault and the
+       record, the last stage passed them
+     - +0.384 (8.0 ns)
+     - 0
+     - +0.070
+     - -
+     - 0
+     - 0 cells added or moved, 16 spares used, 55 nets routed again
+   * - release-1.4
+     - eac75b6 (record 9df3fc1)
+     - make signoff --record (1.0, ECO, grade, base and rev2) from a clean
+       checkout, SIGNOFF PASS for all five; rev2's release run (--release)
+       at 9df3fc1: SIGNOFF PASS,
+       32 checks
+     - +0.384 (rev2, 8.0 ns)
+     - 0
+     - +0.070 (rev2)
+     - -
+     - 0
+     - 92.0 mW (rev2), wire +3.7 mm over the base
+   * - fill-timing-04
+     - 9df3fc1
+     - every endpoint of rev2 with the drawn fill, in the release clone
+     - +0.202 (func, drawn fill)
+     - -
+     - +0.097 (fast, drawn fill)
+     - -
+     - -
+     - 169.5 pF of fill on 51,096 nets
+   * - extra-drc-14
+     - 9df3fc1
+     - the kit's extra DRC rules on rev2's GDS
+     - -
+     - -
+     - -
+     - -
+     - 0
+     - -
