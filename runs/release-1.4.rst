@@ -141,3 +141,20 @@ and ``record`` against the committed rows, with nothing open.
   ``base13:*``).
 * The inner make of rev2's own checks prints recipe-override warnings (run
   rev2-eco-01, section Notes).
+
+6. Continuous integration
+=========================
+
+``.ci/run`` ran in a fresh clone of the release commit ``1378a4a`` with an
+empty ``HOME`` and an empty build folder, and passed in 1,206 s (20.1 min),
+on the machine alone. Its ``make test`` ran these legs: the model's tests,
+the function checks with mutants and the coverage of release 1.0 and of the
+1.1 sources, the layout through detailed placement of 1.0, the grade and
+the base with the flow checks, equivalence, the early sign-off and the
+floorplan checks of each, the base's function checks at 8.0 ns and its
+spare check, and rev2's lock, design and bench checks at 8.0 ns with
+mutants (``make rev2-mutants``) and its frame-count test. The grade's bench
+was left out, since its sources are the base's but for the revision ties.
+An earlier run at ``5d7eda5``, beside other work on the machine, passed in
+1,322 s.
+
