@@ -144,6 +144,7 @@ include flow/grade.mk
 include flow/spare.mk
 include flow/spare_trial.mk
 include flow/rev2.mk
+include flow/revb.mk
 
 # ----------------------------------------------------------------------------
 # Equivalence and early sign-off of the placed design

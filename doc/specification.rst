@@ -934,6 +934,225 @@ START clears ``ARCS``        flag set by START, cleared at a pass    dff, a21oi,
 ``BIST_CTRL[0]`` reads 0     the read term's input tied low          a group's tie-low cell
 ===========================  ======================================  ===================================
 
+Spare cells of revision B
+-------------------------
+
+Revision B is the first all-layer revision of the 125 MHz part. It is laid
+out afresh from the synthesis of revision 0x02's RTL, so the five fixes of
+that revision are synthesized logic, and its revision number is 0x10. Its
+spare cells follow the scheme of this section, which replaces the base's
+for revision B only. The base and revision 0x02 keep the scheme of the
+sections above.
+
+Group content
+~~~~~~~~~~~~~
+
+The content is set by the kinds that fixes take. Revision 0x02 took one
+flop, two ``mux2``, two ``a21oi``, two ``o21ai``, one ``nand2``, six
+inverters and one tie-low cell from five groups, and no ``xor2``, ``nor2``
+or ``buf_4``. A comparison or toggle is made from a ``mux2`` and an
+inverter (A xor B is B ? not A : A), and an ``o21ai`` with one OR input
+held high is a NOR2, so neither the ``xor2`` nor the ``nor2`` is kept. Each
+kind is kept once, since a fix that needs a second cell of a kind takes it
+from the next group, within the rule for fixed layouts below. The
+``buf_4`` stays as the one strong driver for a rerouted net. Every group
+holds the cells of the following table, in two abutting rows 20.2 um
+wide.
+
+=====================  =====  ========  ======================================================
+Cell                   Count  um2       Use in a fix
+=====================  =====  ========  ======================================================
+``sg13g2_inv_1``       1      5.44      polarity, and with a ``mux2`` an XOR
+``sg13g2_nand2_1``     1      7.26      gating an enable
+``sg13g2_a21oi_1``     1      9.07      AND-OR term of a condition
+``sg13g2_o21ai_1``     1      9.07      OR-AND term, or a NOR2 with B1 held high
+``sg13g2_mux2_1``      1      18.14     selecting between two values
+``sg13g2_buf_4``       1      14.52     driving a rerouted or longer net
+``sg13g2_sdfrbpq_1``   1      63.50     one cycle of delay, or a new state bit
+``sg13g2_antennanp``   1      5.44      a diode on a long fix route
+``sg13g2_tielo``       1      7.26      eight inputs held low
+``sg13g2_tiehi``       1      7.26      eight inputs held high
+=====================  =====  ========  ======================================================
+
+A group takes 146.96 um2. Its fourteen logic inputs (the flop's data
+input among them) are tied to its own two tie cells, eight low and six
+high, and outputs are open. The diode's pin is left open. Gates, tie cells
+and the diode are fixed and kept from repair. The flop is fixed but left
+free, so that the clock tree builder and the scan stitch can reach its
+pins.
+
+Spare flops
+~~~~~~~~~~~
+
+The spare flop is the kit's scan flop with an asynchronous reset. Its scan
+data input and output are stitched into the eight chains with the design's
+flops, by location after global placement, so the chains stay balanced
+within one flop and a used spare flop is tested by scan like any other. Its
+scan enable is on the scan enable tree. Its reset input is on the core
+domain's reset tree from the floorplan on, so a fix that needs state gets a
+flop that resets like every register of the core. With about 210 groups
+this adds about 26 leaf buffers to that tree, within its fanout of eight.
+The flop resets to 0 and is clocked by ``core_clk``, so a bit that must
+reset to 1 takes an inverter on each side, and state in the port or ring
+domain cannot use a spare flop.
+
+A fix that takes a spare flop changes its data input, the loads of its
+output and its clock gate's enable. It never changes the chain order, the
+chain lengths or the reset.
+
+Spare clock gates
+~~~~~~~~~~~~~~~~~
+
+The spare flops' clock passes through metal-programmable clock gates. Each
+gate is the design's ``sg13g2_slgcp_1``, with its test enable on
+``scan_en`` like every other gate of the design, and serves the spare flops
+of four neighbouring groups (five where the group count is not a multiple
+of four). The groups are taken in the order of a Hilbert curve over the
+core, so each set of four is compact, and the gate stands at a free place
+nearest their centre. The clock tree builder gives each gate's output a
+small tree of its own, since the four flops lie up to about 500 um apart.
+
+Each gate has a tie-low and a tie-high cell beside it. Its functional
+enable is on the tie-low cell, so the gate is off in revision B, and a fix
+that takes one of its flops moves the enable to the tie-high cell, a
+Metal1 change between neighbours. The target is a clock power of at most
+12.75 mW over the virus window with every spare gate off, the 125 MHz
+grade's 12.22 mW plus a quarter of the 2.12 mW that the base's spare flops
+added. Of those 2.12 mW, 1.36 mW is in the 205 flops' clock pins (6.6 uW
+each) and 0.76 mW in the tree that reaches them (3.7 uW a leaf). A gate's
+clock pin costs about two thirds of a flop's, 4.4 uW, and takes a leaf of
+the tree, so four groups a gate add about 52 x 8.1 uW = 0.42 mW, within
+the 0.53 mW allowed. Three groups a gate would add about 0.56 mW and miss
+the target, and two about 0.84 mW. The gated trees draw nothing while
+their gates are off. An enabled gate adds about 50 uW (its four flops'
+clock pins and its tree).
+
+The timer passes a tie cell's constant through a gate's enable to its
+output, and the kit's Liberty gives the test enable no role that the timer
+reads. An enable tied low would therefore stop the spare flops' clock in
+every mode: their clock pins would get no arrival, their data pins would be
+unconstrained, the tree builder would build nothing behind the gates and
+shift hold would not be repaired. The enable pins of the spare gates
+are therefore set to an unknown value (``set_logic_dc``) in one constraint
+file that the flow and all four modes read. Since the timer then times a
+spare flop alike whether its gate is off or on, the spare check holds every
+gate's enable to its tie-low cell (or its tie-high cell, once a fix uses
+it), its test enable to ``scan_en`` and its clock to the core tree. The
+file is a timing constraint only. Power analysis takes the gates' activity
+from simulation, and a test-pattern tool must read the tie from the
+netlist, so that it classes the spare flops as holding their value in
+capture. Every spare flop is then timed as a
+register on ``core_clk`` in every mode, as a fix will use it. The flow
+shows a ``core_clk`` arrival on every spare flop's clock pin in all four
+modes at the first placement, and shows none when the modes are read
+without that file.
+
+Gates and their tie cells are named ``spare_gate_<n>``,
+``spare_gate_<n>_off`` and ``spare_gate_<n>_on``, where n counts from 0.
+The enable net is ``spare_gate_<n>_enable`` and the gated clock
+``spare_gate_<n>_clock``.
+
+Antenna diodes
+~~~~~~~~~~~~~~
+
+A fix route to a spare 200 um away, the limit for fixed layouts, runs
+200 um on each leg, and up to about 280 um where it turns corners or passes
+a macro. At 0.2 um width a leg of 280 um is 56 um2 of metal on the input of
+a spare gate, whose gate area is about 0.3 um2 for a strength-1 cell, a
+ratio near the limit of 200 that the sign-off's antenna check applies to a
+single layer. The route would then need a layer jump, which costs vias and
+a detour. Every group therefore holds one diode, within the reach below of
+every cell, and a long fix route takes the diode of a group on its way.
+The diodes take 0.12% of the logic area.
+
+Revision ties
+~~~~~~~~~~~~~
+
+The eight tie pairs of the revision number are placed after global
+placement, once their readers are placed, each pair at the free place
+nearest the cell that reads its bit, clear of the trunk corridor. Each pair
+must lie within 30 um of that cell, centre to centre, in the placed and the
+final layout. Revision B reads 0x10, so bit 4's net is on its tie-high cell
+and the other bits' nets on their tie-low cells.
+
+Reach
+~~~~~
+
+Reach is measured from the centre of every standard cell to the centre of
+the nearest spare cell of each kind of the content table. The bound for
+each kind is derived from the base's placement, whose lattice of about 205
+groups has a reach of 95 um to a group's centre:
+
+* the groups cover every row point within R = 95 um of a group's centre,
+* row points are sampled every 8 um from 4 um past a row's start, so a
+  cell lies within 4 um of one, and up to 8 um at a row's end,
+* a cell of a group lies within 11.2 um of the group's centre (half the
+  diagonal of the base's group, 21.1 um by 7.56 um).
+
+This gives 95 + 8 + 11.2 = 114.2 um, and the bound is 115 um for every
+kind. The worst cell of each kind must lie at least 5% inside the bound, at
+109.2 um or less. Revision B's placement covers every row point within
+93 um, 2 um under the base, and adds a point at each row's end, so a cell
+lies within 93 + 4 + 10.8 = 107.8 um of every kind (10.8 um is half the
+diagonal of revision B's group, 20.2 um by 7.56 um), 6% inside the bound, for about
+2% more groups than the base. A bound of 100 um for every kind would need
+about 1.3 times as many groups and over 5% of the logic's area, whatever a
+group holds.
+
+After a fix the rule for fixed layouts above applies: every standard cell
+lies within 200 um of a free spare of each kind. A fix takes at most one
+cell of a kind from the group nearest the logic, so the spare check also
+requires, for every kind, that every cell lies within 200 um of a second
+cell of that kind. That holds where one row of groups serves a strip
+between macros, in which the groups stand up to about 186 um apart.
+
+Area share
+~~~~~~~~~~
+
+Spare cells take between 2% and 4% of the logic area. The logic area is
+that of every standard cell of the layout judged that is neither a spare,
+a spare gate nor a gate's tie cell, nor a fill, decap or antenna cell. On
+revision B's placed layout it is about 0.88 mm2, and the spare check
+measures it on the placed and the final layout. The spare area counts the
+groups, the spare gates and their tie cells. A group takes 146.96 um2 and a
+gate with its ties 45.32 um2, shared by four groups, so about 210 groups
+take about 33,200 um2, about 3.8% of 0.88 mm2. The base's content with the
+scan flop in place of the plain flop would take 183.24 um2 a group, 4.3% of
+0.88 mm2 at 205 groups before the gates. The area share and the reach
+margin pull against each other, and the content above leaves room for the
+groups that the tighter cover adds.
+
+Clock trunk corridor
+~~~~~~~~~~~~~~~~~~~~
+
+The core clock trunk's route is defined once, in the flow's clock trunk
+script, from the macro places: from the south-west corner along channel C,
+then up the spine to channel B. The clock stage places the trunk's buffers
+on it, and the spare placement keeps every group, spare gate and
+revision tie pair 15 um clear of it.
+
+What a fix changes
+~~~~~~~~~~~~~~~~~~
+
+A metal fix that takes a spare of each kind changes what the following
+table gives, and nothing else.
+
+===================  ===========================================================
+Spare taken          Change
+===================  ===========================================================
+gate or buffer       the inputs it uses move from the group's tie nets to the
+                     logic, and its output drives a new net
+flop                 its data input moves to the logic, its output gains loads
+                     beside the next flop's scan input, and its gate's enable
+                     moves to the gate's tie-high cell, which also clocks the
+                     other spare flops of that gate
+diode                its pin joins the fix's net
+tie cell             its output drives the input that the fix holds constant
+revision bit         the bit's net moves to the other cell of its pair
+===================  ===========================================================
+
+The checks of a fix are those of the base's metal-only fixes above.
+
 Clock trees
 ===========
 

@@ -13,41 +13,16 @@ estimate_parasitics -placement
 # ----------------------------------------------------------------------------
 # Trunk route
 # ----------------------------------------------------------------------------
-# The core clock enters at the south-west corner and runs along channel C,
-# then up the spine between the fourth-row macros to the centre of channel B,
-# where the tree starts.
-proc macro_box {name} {
-  global block dbu
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock] && [regexp "(^|\[/.\])$name\\\\?\[/.\]u_macro\$" [$inst getName]]} {
-      set box [$inst getBBox]
-      return [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {
-        expr {$value / double($dbu)}
-      }]
-    }
-  }
-  error "cts: no macro $name"
-}
+# The route is defined once, for this stage and for revision B's spare
+# placement, which keeps its corridor clear.
+source $flow_dir/clock_trunk.tcl
 
 set core        [$block getCoreArea]
 set core_left   [expr {[$core xMin] / double($dbu)}]
 set core_bottom [expr {[$core yMin] / double($dbu)}]
 
-set score_top       [expr {max([lindex [macro_box u_score0] 3], [lindex [macro_box u_score1] 3])}]
-set fourth_bottom   [expr {min([lindex [macro_box u_hash1_lo] 1], [lindex [macro_box u_hash1_hi] 1])}]
-set fourth_top      [expr {max([lindex [macro_box u_hash1_lo] 3], [lindex [macro_box u_hash1_hi] 3])}]
-set third_bottom    [expr {min([lindex [macro_box u_hash0_lo] 1], [lindex [macro_box u_state_cache] 1], \
-                               [lindex [macro_box u_hash0_hi] 1])}]
-set channel_c_y     [expr {($score_top + $fourth_bottom) / 2.0}]
-set channel_b_y     [expr {($fourth_top + $third_bottom) / 2.0}]
-set spine_x         [expr {([lindex [macro_box u_hash1_lo] 2] + [lindex [macro_box u_hash1_hi] 0]) / 2.0}]
-
-set corner_inset 10.0
-set trunk_points [list \
-  [list [expr {$core_left + $corner_inset}] [expr {$core_bottom + $corner_inset}]] \
-  [list [expr {$core_left + $corner_inset}] $channel_c_y] \
-  [list $spine_x $channel_c_y] \
-  [list $spine_x $channel_b_y]]
+set trunk_points [clock_trunk_points]
+lassign [lindex $trunk_points end] spine_x channel_b_y
 
 # Buffers at each bend and at most this far apart along the straight runs
 set trunk_step   400.0

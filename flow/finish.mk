@@ -7,7 +7,7 @@ GDS_TOP       ?= cachalot_chip
 KIT_SCRIPTS   ?= $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts
 KIT_KLAYOUT   := PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
 
-FINISH_COMMON := flow/setup.tcl flow/scan.tcl flow/corners.tcl flow/reports.tcl $(FLOW_SETTINGS)
+FINISH_COMMON := flow/setup.tcl flow/scan.tcl flow/corners.tcl flow/reports.tcl $(FLOW_SETTINGS) $(FLOW_EXTRA_SCRIPTS)
 
 .PHONY: cts route eco final gds
 
@@ -20,7 +20,7 @@ gds:   $(FLOW_DIR)/$(GDS_TOP).gds
 # ----------------------------------------------------------------------------
 # Content stamps of the stages' scripts
 # ----------------------------------------------------------------------------
-$(FLOW_STAMPS)/cts.sha: flow/cts.tcl $(FINISH_COMMON) FORCE
+$(FLOW_STAMPS)/cts.sha: flow/cts.tcl flow/clock_trunk.tcl $(FINISH_COMMON) FORCE
 	$(content_stamp)
 
 $(FLOW_STAMPS)/route.sha: flow/route.tcl $(FINISH_COMMON) FORCE

@@ -446,7 +446,13 @@ if {[flow_setting read_registers_at_pins 0]} {
 # ----------------------------------------------------------------------------
 if {[flow_setting spare_cells 0]} {
   source $flow_dir/spare_cells.tcl
-  spare_place_groups
+  if {[flow_setting spare_scheme base] eq "revb"} {
+    source $flow_dir/clock_trunk.tcl
+    source $flow_dir/spare_groups.tcl
+    spare_place_revb
+  } else {
+    spare_place_groups
+  }
 }
 
 write_stage 2_floorplan

@@ -9,8 +9,9 @@ FLOW_STAMPS   ?= $(or $(BUILD),build)/stamps
 LAYOUT_VIEWER ?= openroad
 PYTHON        ?= python3
 FLOW_SETTINGS ?=
+FLOW_EXTRA_SCRIPTS ?=
 
-FLOW_COMMON := flow/setup.tcl flow/scan.tcl $(FLOW_SETTINGS)
+FLOW_COMMON := flow/setup.tcl flow/scan.tcl $(FLOW_SETTINGS) $(FLOW_EXTRA_SCRIPTS)
 FLOW_RUN     = FLOW_BUILD_DIR=$(abspath $(FLOW_DIR)) \
                FLOW_SETTINGS=$(if $(FLOW_SETTINGS),$(abspath $(FLOW_SETTINGS))) \
                FLOW_NETLIST=$(abspath $(FLOW_NETLIST)) \

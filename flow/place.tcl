@@ -100,6 +100,14 @@ if {$step eq "scan"} {
     revision_place_pairs
   }
 
+  # Revision B: each pair at the cell that reads its bit
+  if {[flow_setting revision_pairs_at_readers 0]} {
+    source $flow_dir/spare_cells.tcl
+    source $flow_dir/clock_trunk.tcl
+    source $flow_dir/spare_groups.tcl
+    revision_place_at_readers
+  }
+
   # The enable buffers are made in the database, outside the resizer, so
   # their supply pins are joined here.
   global_connect

@@ -6,6 +6,11 @@ set -u
 
 build=$(realpath "${FLOW_BUILD_DIR:-build/flow}")
 sdc=$(realpath "${FLOW_SDC:-constraints/flow.sdc}")
+# A revision's constraints may sit in a folder of their own and read the
+# shared files from the folder above, so the copies take that folder too.
+sdc_root=$(dirname "$sdc")
+[ -f "$sdc_root/clocks_func.sdc" ] || sdc_root=$(dirname "$sdc_root")
+sdc_path=${sdc#"$sdc_root"/}
 pnr=${FLOW_PNR:-}
 export PNR_THREADS=${PNR_THREADS:-4}
 placed=$build/3_detail_place.odb
@@ -58,7 +63,7 @@ EOF
 damage_sdc() {
   local name=$1 file=$2 edit=$3
   mkdir -p "$work/$name"
-  cp -r "$(dirname "$sdc")" "$work/$name/constraints"
+  cp -r "$sdc_root" "$work/$name/constraints"
   ln -s "$placed" "$work/$name/3_detail_place.odb"
   sed -i -e "$edit" "$work/$name/constraints/$file"
 }
@@ -70,7 +75,7 @@ expect_miss() {
   if [ ! -f "$work/$name/status" ]; then
     local sdc_file=$sdc
     if [ -d "$work/$name/constraints" ]; then
-      sdc_file=$work/$name/constraints/$(basename "$sdc")
+      sdc_file=$work/$name/constraints/$sdc_path
     fi
     FLOW_BUILD_DIR=$work/$name FLOW_SDC=$sdc_file \
       $pnr -log "$work/$name/checks.log" flow/checks.tcl > /dev/null 2>&1
@@ -156,5 +161,12 @@ expect_miss no_ring_outputs unconstrained_endpoints func
 damage_sdc no_ring_clock clocks_func.sdc '/create_clock -name ring_clk/d'
 expect_miss no_ring_clock unconstrained_endpoints func
 expect_miss no_ring_clock no_clock func
+
+# Spare clock gates left tied off for the timer, where a revision has them:
+# their flops lose their clock and their scan inputs are unconstrained
+if [ -f "$(dirname "$sdc")/spare_gates.sdc" ]; then
+  damage_sdc spare_gates_off "$(dirname "$sdc_path")/spare_gates.sdc" '/set_logic_dc/d'
+  expect_miss spare_gates_off unconstrained_endpoints func
+fi
 
 exit $status
