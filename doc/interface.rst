@@ -220,7 +220,7 @@ in the following table.
 =========  ================  ======  ============  ==================================================
 Address    Name              Access  Reset         Content
 =========  ================  ======  ============  ==================================================
-0x00       ID                RO      0xCA0C0001    device identifier, revision number in bits 7:0
+0x00       ID                RO      0xCA0C00xx    device identifier, revision number in bits 7:0
 0x01       CONTROL           RW      0x0           soft resets, ring domain
 0x02       STATUS            RO/W1C  0x0           events and state
 0x03       ERRORS            W1C     0x0           latched errors
@@ -253,10 +253,20 @@ Address    Name              Access  Reset         Content
 0x39       BIST_STATUS       RO      0x0           BIST result
 =========  ================  ======  ============  ==================================================
 
-Bits 7:0 of ``ID`` are the revision number, 0x01 in releases 1.0 to 1.3. On
-the 125 MHz base of release 1.3 they come from tie cells, so a later revision
-can change them in the metal layers alone, and bits 31:8 stay 0xCA0C00.
-Revision 0x02 of that base (release 1.4) reads 0x02.
+Bits 7:0 of ``ID`` are the revision number, and bits 31:8 read 0xCA0C00. The
+high nibble of the revision counts all-layer revisions and the low nibble
+metal revisions, so 0x01 and 0x02 are metal revisions of the first layer set.
+From the 125 MHz base of release 1.3 on, the revision comes from tie cells, so
+a metal revision changes it in the metal layers alone. The revisions are
+listed in the following table.
+
+========  ==========  ========  ==================================================
+Revision  ID          Release   Part
+========  ==========  ========  ==================================================
+0x01      0xCA0C0001  1.0-1.3   first layer set, 115 MHz and 125 MHz parts
+0x02      0xCA0C0002  1.4       revision 0x02 of the 125 MHz base, by metal alone
+0x10      0xCA0C0010  1.5       revision B, the first all-layer revision
+========  ==========  ========  ==================================================
 
 Counters and status
 -------------------

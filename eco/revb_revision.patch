@@ -1,0 +1,15 @@
+Revision B, the first all-layer revision of the 125 MHz part: the revision
+ties set to 0x10, applied after eco/rev2_rtl.patch. The high nibble of the
+revision counts all-layer revisions and the low nibble metal revisions.
+
+--- a/rtl/reg_ring.sv
++++ b/rtl/reg_ring.sv
+@@ -109,7 +109,7 @@
+ 
+   // The low byte of ID is the revision, set by metal-programmable tie cells
+   localparam logic [23:0] CHIP_ID_BASE = 24'hCA0C_00;
+-  localparam logic [7:0]  REVISION     = 8'h02;
++  localparam logic [7:0]  REVISION     = 8'h10;
+ 
+   function automatic logic [31:0] saturating_increment(input logic [31:0] value);
+     return (&value) ? value : value + 32'd1;
