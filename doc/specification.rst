@@ -1030,22 +1030,25 @@ clock pins and its tree).
 The timer passes a tie cell's constant through a gate's enable to its
 output, and the kit's Liberty gives the test enable no role that the timer
 reads. An enable tied low would therefore stop the spare flops' clock in
-every mode: their clock pins would get no arrival, their data pins would be
-unconstrained, the tree builder would build nothing behind the gates and
-shift hold would not be repaired. The enable pins of the spare gates
-are therefore set to an unknown value (``set_logic_dc``) in one constraint
-file that the flow and all four modes read. Since the timer then times a
-spare flop alike whether its gate is off or on, the spare check holds every
-gate's enable to its tie-low cell (or its tie-high cell, once a fix uses
-it), its test enable to ``scan_en`` and its clock to the core tree. The
-file is a timing constraint only. Power analysis takes the gates' activity
-from simulation, and a test-pattern tool must read the tie from the
-netlist, so that it classes the spare flops as holding their value in
-capture. Every spare flop is then timed as a
-register on ``core_clk`` in every mode, as a fix will use it. The flow
-shows a ``core_clk`` arrival on every spare flop's clock pin in all four
-modes at the first placement, and shows none when the modes are read
-without that file.
+every mode: their clock pins would get no arrival, their scan inputs would
+be unconstrained, the tree builder would build nothing behind the gates and
+shift hold would not be repaired. The enable pins of the spare gates are
+therefore held at 1 for timing (``set_case_analysis``) in one constraint
+file that the flow and all four modes read. Every spare flop is then timed
+as a register on ``core_clk`` in every mode, as a fix will use it. An
+unknown value (``set_logic_dc``) would also pass the clock, but it leaves
+each enable pin as an endpoint without an arrival, which the sign-off's
+constraint check rejects. The flow shows a ``core_clk`` arrival on every
+spare flop's clock pin in all four modes at the first placement, and shows
+none when the modes are read without that file.
+
+Since the timer then times a spare flop alike whether its gate is off or
+on, the spare check holds every gate's enable to its tie-low cell (or its
+tie-high cell, once a fix uses it), its test enable to ``scan_en`` and its
+clock to the core tree. The file is a timing constraint only. Power
+analysis takes the gates' activity from simulation, and a test-pattern
+tool must read the tie from the netlist, so that it classes the spare flops
+as holding their value in capture.
 
 Gates and their tie cells are named ``spare_gate_<n>``,
 ``spare_gate_<n>_off`` and ``spare_gate_<n>_on``, where n counts from 0.
@@ -1129,7 +1132,10 @@ The core clock trunk's route is defined once, in the flow's clock trunk
 script, from the macro places: from the south-west corner along channel C,
 then up the spine to channel B. The clock stage places the trunk's buffers
 on it, and the spare placement keeps every group, spare gate and
-revision tie pair 15 um clear of it.
+revision tie pair 15 um clear of it, and one row height more, by which the
+clock stage's legalization may move a trunk buffer off its point. The
+spare check measures the 15 um from the route through the placed trunk
+buffers.
 
 What a fix changes
 ~~~~~~~~~~~~~~~~~~

@@ -121,7 +121,15 @@ if {$sram_clock_advance > 0} {
   puts [format "cts: %d SRAM clock pins scheduled %.2f ns early" [llength $sram_clock_pins] $sram_clock_advance]
 }
 
-clock_tree_synthesis -sink_clustering_size $leaf_size {*}$tool_args \
+# A layout can name the cell that drives each leaf cluster of eight sinks.
+# The builder's own choice swings with small changes of placement, and on
+# one of revision B's placements it took drive 8 cells for 1,350 leaves.
+set leaf_args {}
+if {[flow_setting cts_leaf_buffer ""] ne ""} {
+  set leaf_args [list -sink_clustering_buffer [flow_setting cts_leaf_buffer ""]]
+}
+
+clock_tree_synthesis -sink_clustering_size $leaf_size {*}$tool_args {*}$leaf_args \
   -buf_list $tree_buffers -root_buf $trunk_master
 
 set ::clock_tree_built 1

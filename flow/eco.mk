@@ -74,7 +74,7 @@ eco-gds: $(ECO_GDS) $(ECO_FLOW_DIR)/6_final_db.odb
 # $(2) is an optional settings file of a speed grade
 define fill_keepout
 	FLOW_SETTINGS=$(if $(2),$(abspath $(2))) $(if $(2),$(GRADE_ENV)) KEEPOUT_DB=$(abspath $(1))/6_final_db.odb KEEPOUT_SPEF=$(abspath $(1))/6_final.spef \
-	KEEPOUT_SDC=$(abspath constraints/capture.sdc) KEEPOUT_FILE=$(abspath $@) \
+	KEEPOUT_SDC=$(abspath $(or $(3),constraints/capture.sdc)) KEEPOUT_FILE=$(abspath $@) \
 	  $(OPENROAD) -exit -no_splash -threads 4 flow/fill_keepout.tcl > $(1)/fill_keepout.log 2>&1 || \
 	  (tail -5 $(1)/fill_keepout.log; exit 1)
 	@tail -1 $(1)/fill_keepout.log

@@ -27,8 +27,10 @@ dict set ::flow_settings reset_tree                1
 # Placement: each revision tie pair at the cell that reads its bit
 dict set ::flow_settings revision_pairs_at_readers 1
 
-# Clock tree: SRAM clock pins ahead of the registers
+# Clock tree: SRAM clock pins ahead of the registers, and leaf clusters
+# driven by drive 2 buffers, for clock power
 dict set ::flow_settings sram_clock_advance_ns     0.20
+dict set ::flow_settings cts_leaf_buffer           sg13g2_buf_2
 
 # GDS: fill kept clear of the functional setup paths under 1.0 ns
 dict set ::flow_settings fill_keepout_mode         func

@@ -89,6 +89,40 @@ proc spare_revb_tie_group {insts scan_enable reset_net} {
 }
 
 # ----------------------------------------------------------------------------
+# Corridor along the clock trunk
+# ----------------------------------------------------------------------------
+# Replaces the base's test of a few points of the box: the whole box keeps
+# the clearance from the route, plus a row height, by which the clock stage's
+# legalization can move a trunk buffer off its point.
+proc spare_box_clear {x0 y0 x1 y1 bands trunk clearance} {
+  foreach band $bands {
+    lassign $band bx0 by0 bx1 by1
+    if {$x0 < $bx1 && $x1 > $bx0 && $y0 < $by1 && $y1 > $by0} {
+      return 0
+    }
+  }
+  if {$trunk eq ""} {
+    return 1
+  }
+  set margin [expr {$clearance + 3.78}]
+  foreach from [lrange $trunk 0 end-1] to [lrange $trunk 1 end] {
+    lassign $from ax ay
+    lassign $to bx by
+    # Route segments are upright or level: the gap between two boxes
+    set sx0 [expr {min($ax, $bx)}]
+    set sx1 [expr {max($ax, $bx)}]
+    set sy0 [expr {min($ay, $by)}]
+    set sy1 [expr {max($ay, $by)}]
+    set dx [expr {max(0.0, max($sx0 - $x1, $x0 - $sx1))}]
+    set dy [expr {max(0.0, max($sy0 - $y1, $y0 - $sy1))}]
+    if {hypot($dx, $dy) < $margin} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# ----------------------------------------------------------------------------
 # Hilbert order of a point in a square of 2^order cells a side
 # ----------------------------------------------------------------------------
 proc spare_hilbert_index {x y order} {

@@ -165,7 +165,7 @@ expect_miss no_ring_clock no_clock func
 # Spare clock gates left tied off for the timer, where a revision has them:
 # their flops lose their clock and their scan inputs are unconstrained
 if [ -f "$(dirname "$sdc")/spare_gates.sdc" ]; then
-  damage_sdc spare_gates_off "$(dirname "$sdc_path")/spare_gates.sdc" '/set_logic_dc/d'
+  damage_sdc spare_gates_off "$(dirname "$sdc_path")/spare_gates.sdc" '/set_case_analysis/d'
   expect_miss spare_gates_off unconstrained_endpoints func
 fi
 
