@@ -83,8 +83,8 @@ $(REVB_FLOW_DIR)/6_final_db.odb: $(REVB_FLOW_DIR)/6_final.odb FORCE
 	$(REVB_MAKE) $@
 
 $(REVB_FLOW_DIR)/fill_keepout.txt: flow/fill_keepout.tcl $(REVB_SETTINGS) $(REVB_FLOW_DIR)/6_final_db.odb \
-                                   $(BUILD)/stamps/sdc.sha
-	$(call fill_keepout,$(REVB_FLOW_DIR),$(REVB_SETTINGS))
+                                   $(BUILD)/stamps/sdc.sha $(wildcard constraints/revb/*.sdc)
+	$(call fill_keepout,$(REVB_FLOW_DIR),$(REVB_SETTINGS),constraints/revb/capture.sdc)
 
 $(REVB_GDS): $(FLOW_STAMPS)/gds.sha $(REVB_FLOW_DIR)/6_final.odb $(REVB_FLOW_DIR)/fill_keepout.txt
 	$(call gds_with_keepout,$(REVB_FLOW_DIR),-rd keepout_top=1)
@@ -188,3 +188,66 @@ revb-map: $(REVB_GDS)
 revb-fill-timing: $(REVB_GDS) $(REVB_FLOW_DIR)/6_final_db.odb
 	$(REVB_MAKE) -j2 FILL_TIMING_SCOPE=design FILL_TIMING_DIR=$(REVB_DIR)/fill_timing \
 	  FILL_TIMING_REPORT=$(REVB_DIR)/fill_timing.rpt FILL_TIMING_GDS=$(REVB_GDS) fill-timing
+
+# ----------------------------------------------------------------------------
+# Trial metal fix that takes a spare flop into use
+# ----------------------------------------------------------------------------
+# The trial changes revision B's final layout by metal alone (eco/revb_trial.tcl):
+# a spare flop takes a register's output as data, and its gate's enable moves
+# to the gate's tie-high cell. It is no release: it shows that a used spare
+# flop is clocked, timed and checked as any register.
+REVB_TRIAL_DIR      := $(BUILD)/revb_trial
+REVB_TRIAL_FLOW_DIR := $(REVB_TRIAL_DIR)/flow
+REVB_TRIAL_STAMPS   := $(REVB_TRIAL_DIR)/stamps
+REVB_TRIAL_GDS      := $(REVB_TRIAL_FLOW_DIR)/$(GDS_TOP).gds
+REVB_TRIAL_EDITS    := eco/revb_trial.tcl
+REVB_TRIAL_CONFIG   := signoff/cachalot_125mhz_revb_trial.toml
+
+.PHONY: revb-trial-layout revb-trial-gds revb-trial-check revb-trial-signoff revb-trial
+
+revb-trial-layout: $(REVB_TRIAL_FLOW_DIR)/6_final.odb
+revb-trial-gds:    $(REVB_TRIAL_GDS) $(REVB_TRIAL_FLOW_DIR)/6_final_db.odb
+revb-trial:        revb-trial-check revb-trial-signoff
+
+$(REVB_TRIAL_STAMPS)/eco.sha: flow/spare_eco.tcl $(REVB_TRIAL_EDITS) flow/setup.tcl flow/scan.tcl flow/corners.tcl \
+                              flow/reports.tcl $(REVB_SETTINGS) $(wildcard constraints/revb/*.sdc) FORCE
+	$(content_stamp)
+
+$(REVB_TRIAL_FLOW_DIR)/6_final.odb: $(REVB_TRIAL_STAMPS)/eco.sha $(REVB_FLOW_DIR)/6_final.odb
+	@mkdir -p $(REVB_TRIAL_FLOW_DIR)
+	$(GRADE_ENV) FLOW_BUILD_DIR=$(abspath $(REVB_FLOW_DIR)) FLOW_SETTINGS=$(abspath $(REVB_SETTINGS)) \
+	  FLOW_NETLIST=$(abspath $(REVB_NETLIST)) FLOW_SDC=$(abspath $(REVB_SDC)) \
+	  SPARE_ECO_DIR=$(abspath $(REVB_TRIAL_FLOW_DIR)) SPARE_ECO_EDITS=$(abspath $(REVB_TRIAL_EDITS)) \
+	  PNR_THREADS=$(PNR_THREADS) $(PNR_CMD) -no_splash -log $(REVB_TRIAL_FLOW_DIR)/6_final.log flow/spare_eco.tcl \
+	  > /dev/null || (tail -20 $(REVB_TRIAL_FLOW_DIR)/6_final.log; exit 1)
+	for file in 3_scan.log 3_global_place.def 3_detail_place.def 3_detail_place.odb; do \
+	  cp $(REVB_FLOW_DIR)/$$file $(REVB_TRIAL_FLOW_DIR)/; \
+	done
+	@cat $(REVB_TRIAL_FLOW_DIR)/spare_eco.rpt $(REVB_TRIAL_FLOW_DIR)/6_final.timing
+
+$(REVB_TRIAL_FLOW_DIR)/6_final_db.odb: $(REVB_TRIAL_FLOW_DIR)/6_final.odb flow/export_db.tcl
+	EXPORT_DEF=$(abspath $(REVB_TRIAL_FLOW_DIR))/6_final.def EXPORT_DB=$(abspath $@) \
+	  $(OPENROAD) -exit -no_splash flow/export_db.tcl > $(REVB_TRIAL_FLOW_DIR)/6_final_db.log 2>&1 || \
+	  (tail -20 $(REVB_TRIAL_FLOW_DIR)/6_final_db.log; exit 1)
+
+$(REVB_TRIAL_FLOW_DIR)/fill_keepout.txt: flow/fill_keepout.tcl $(REVB_SETTINGS) $(REVB_TRIAL_FLOW_DIR)/6_final_db.odb \
+                                         $(BUILD)/stamps/sdc.sha $(wildcard constraints/revb/*.sdc)
+	$(call fill_keepout,$(REVB_TRIAL_FLOW_DIR),$(REVB_SETTINGS),constraints/revb/capture.sdc)
+
+$(REVB_TRIAL_GDS): $(FLOW_STAMPS)/gds.sha $(REVB_TRIAL_FLOW_DIR)/6_final.odb $(REVB_TRIAL_FLOW_DIR)/fill_keepout.txt
+	$(call gds_with_keepout,$(REVB_TRIAL_FLOW_DIR),-rd keepout_top=1)
+
+# The spare check with the used cells listed, and every layer below Metal1
+# of the trial's GDS against revision B's
+revb-trial-check: $(REVB_TRIAL_GDS) $(REVB_SRC)/design.json $(REVB_GDS)
+	@status=0; \
+	$(PYTHON) flow/spare_check.py --scheme revb --def $(REVB_TRIAL_FLOW_DIR)/6_final.def \
+	  --rtl $(REVB_SRC)/rtl/reg_ring.sv --used $(REVB_TRIAL_FLOW_DIR)/spare_used.txt || status=1; \
+	$(LAYOUT_EDITOR) -zz -r flow/gds_compare.py -rd base=$(abspath $(REVB_GDS)) -rd changed=$(abspath $(REVB_TRIAL_GDS)) \
+	  -rd report=$(abspath $(REVB_TRIAL_FLOW_DIR))/gds_compare.rpt || status=1; \
+	exit $$status
+
+# The sign-off's checks of a fix, and the used flop's timing in every mode
+revb-trial-signoff: $(REVB_TRIAL_GDS) $(REVB_TRIAL_FLOW_DIR)/6_final_db.odb $(REVB_NETLIST) $(REVB_FLOW_DIR)/6_final_db.odb
+	$(SIGNOFF_EXE) run $(REVB_TRIAL_CONFIG) -j $(SIGNOFF_JOBS) --only $(TRIAL_SIGNOFF_CHECKS) \
+	  --out $(BUILD)/signoff/cachalot_125mhz_revb_trial
