@@ -27,7 +27,7 @@ FLOW_DIR  := $(BUILD)/flow
 all: place
 
 help:
-	@echo "make test       the CI test: function checks of 1.0, the ECO, the 125 MHz grade and the spare-cell base, flows to placement, equivalence, early sign-off, floorplan checks"
+	@echo "make test       the CI test, in four legs side by side: function checks of 1.0, the ECO, the spare-cell base, rev2 and revision B, flows to placement, equivalence, early sign-off, floorplan and spare checks"
 	@echo "make bench      signoff's function checks (lock, design, bench)"
 	@echo "make mutants    the function checks and the mutants"
 	@echo "make synth      synthesis of cachalot_chip"
@@ -35,11 +35,11 @@ help:
 	@echo "make flow-checks constraints, macros and supplies of the placed design"
 	@echo "make equiv      equivalence of the placed netlist with the RTL"
 	@echo "make early      signoff --early on the placed DEF"
-	@echo "make signoff    the whole sign-off runs of release 1.0, the release 1.1 ECO, the 125 MHz grade, the spare-cell base and rev2"
+	@echo "make signoff    the whole sign-off runs of release 1.0, the release 1.1 ECO, the 125 MHz grade, the spare-cell base, rev2 and revision B"
 	@echo "make eco-layout the release 1.1 ECO on the release 1.0 layout"
 	@echo "make eco-gds    the GDS of the ECO layout"
 	@echo "make eco-mutants the ECO's function checks and mutants"
-	@echo "make handoff    the hand-off views of the ECO layout in build/handoff, of the 125 MHz grade in build/handoff/125mhz and of the spare-cell base in build/handoff/125mhz_spare"
+	@echo "make handoff    the hand-off views of the ECO layout in build/handoff, of the 125 MHz grade in build/handoff/125mhz of the spare-cell base in build/handoff/125mhz_spare, of rev2 in build/handoff/125mhz_rev2 and of revision B in build/handoff/125mhz_revb"
 	@echo "make pinout     the pad table of doc/integration.rst, from the final DEF"
 	@echo "make grade-bench        the 125 MHz grade's function checks, at 8.0 ns"
 	@echo "make grade-mutants      the grade's function checks and mutants"
@@ -78,6 +78,17 @@ help:
 	@echo "make rev2-own-checks    scan shift, reset X, clock, IR hot spots, reset, spare and GDS checks of rev2"
 	@echo "make rev2-map           rev2's spare-cell map and layout picture with the used spares marked"
 	@echo "make rev2-fill-timing   every endpoint of rev2 timed with its drawn fill"
+	@echo "make revb-bench         revision B's function checks at 8.0 ns (revb-mutants, revb-coverage, revb-frame-count)"
+	@echo "make revb-place         revision B's floorplan with spare groups and gates, scan and placement"
+	@echo "make revb-flow-checks   constraints, macros and supplies of revision B's placed design"
+	@echo "make revb-spare-clocks  a core_clk arrival on every spare flop in all four modes"
+	@echo "make revb-equiv         equivalence of revision B's placed netlist (revb-early, revb-check-floorplan)"
+	@echo "make revb-check         the spare check of revision B's placed layout, with its damaged inputs"
+	@echo "make revb-gds           revision B's layout, filled GDS and sign-off database"
+	@echo "make revb-own-checks    scan shift, reset X, clock, IR hot spots, reset and spare checks of revision B"
+	@echo "make revb-map           revision B's spare-cell map and picture"
+	@echo "make revb-fill-timing   every endpoint of revision B timed with its drawn fill (revb-extra-drc: the extra rules)"
+	@echo "make revb-trial         trial metal fix of revision B that takes a spare flop into use"
 
 # ----------------------------------------------------------------------------
 # Content stamps: a stage reruns when the content of its inputs changes
@@ -161,12 +172,46 @@ early: $(FLOW_DIR)/3_detail_place.odb
 # ----------------------------------------------------------------------------
 # CI
 # ----------------------------------------------------------------------------
-# The grade's bench is left out: its sources are the base's but for the
-# revision ties, and spare-bench runs them.
-test: model-test mutants coverage eco-mutants eco-coverage place flow-checks equiv early check-floorplan \
-      grade-place grade-flow-checks grade-early grade-equiv grade-check-floorplan \
-      spare-bench spare-place spare-flow-checks spare-early spare-equiv spare-check-floorplan \
-      rev2-mutants rev2-frame-count
+# Four legs run side by side, each a make of its own that runs its targets
+# one after the other, after the sources and netlists that several legs read
+# are made once. The base's spare check reads the grade's placed layout, so
+# the two share a leg. Each leg's log and time go to build/ci/. The grade's bench
+# is left out: its sources are the base's but for the revision ties, and
+# spare-bench runs them.
+TEST_LEG_FUNCTION := model-test mutants coverage eco-mutants eco-coverage
+TEST_LEG_RELEASE  := place flow-checks equiv early check-floorplan
+TEST_LEG_BASE     := grade-place grade-flow-checks grade-early grade-equiv grade-check-floorplan \
+                     spare-bench spare-place spare-flow-checks spare-early spare-equiv spare-check-floorplan
+TEST_LEG_REVB     := revb-mutants revb-frame-count revb-place revb-flow-checks revb-spare-clocks revb-equiv \
+                     revb-early revb-check-floorplan revb-check rev2-mutants rev2-frame-count
+TEST_LEGS         := function release base revb
+
+.PHONY: test test-sources
+
+test-sources:
+	$(MAKE) $(ECO_SRC)/design.json $(GRADE_SRC)/design.json $(SPARE_SRC)/design.json $(REV2_SRC)/design.json \
+	  $(REVB_SRC)/design.json
+	$(MAKE) $(SYNTH_DIR)/cachalot_chip.v $(GRADE_NETLIST) $(SPARE_NETLIST) $(REVB_NETLIST)
+
+test: test-sources
+	@mkdir -p $(BUILD)/ci
+	@status=0; started=$$(date +%s); pids=""; \
+	for leg in $(TEST_LEGS); do \
+	  case $$leg in \
+	    function) targets="$(TEST_LEG_FUNCTION)";; release) targets="$(TEST_LEG_RELEASE)";; \
+	    base) targets="$(TEST_LEG_BASE)";; revb) targets="$(TEST_LEG_REVB)";; \
+	  esac; \
+	  ( begin=$$(date +%s); $(MAKE) $$targets > $(BUILD)/ci/$$leg.log 2>&1; code=$$?; \
+	    echo "$$leg: exit $$code, $$(( $$(date +%s) - begin )) s" > $(BUILD)/ci/$$leg.time; exit $$code ) & \
+	  pids="$$pids $$!"; \
+	done; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	for leg in $(TEST_LEGS); do \
+	  cat $(BUILD)/ci/$$leg.time; \
+	  if ! grep -q "exit 0" $(BUILD)/ci/$$leg.time; then tail -40 $(BUILD)/ci/$$leg.log; fi; \
+	done; \
+	echo "test: $$(( $$(date +%s) - started )) s"; \
+	exit $$status
 
 # ----------------------------------------------------------------------------
 # Whole sign-off, from the layout to GDS
@@ -185,6 +230,7 @@ HANDOFF_FLOW      ?= $(ECO_FLOW_DIR)
 HANDOFF_GRADE_DIR := $(HANDOFF_DIR)/125mhz
 HANDOFF_SPARE_DIR := $(HANDOFF_DIR)/125mhz_spare
 HANDOFF_REV2_DIR  := $(HANDOFF_DIR)/125mhz_rev2
+HANDOFF_REVB_DIR  := $(HANDOFF_DIR)/125mhz_revb
 HANDOFF_CORNERS   := slow typ fast
 HANDOFF_SDC       := $(filter-out $(FLOW_SDC),$(wildcard constraints/*.sdc))
 HANDOFF_FILES     := 6_final.odb 6_final.def 6_final_db.odb $(GDS_TOP).gds
@@ -246,8 +292,18 @@ handoff:
 	  { echo "handoff: rev2's clocks_func.sdc does not set its core clock"; exit 1; }
 	$(PYTHON) flow/spare_map.py --def $(REV2_FLOW_DIR)/6_final.def --map $(HANDOFF_REV2_DIR)/spare_map.txt \
 	  --used $(REV2_FLOW_DIR)/spare_used.txt
+	$(call handoff_views,$(REVB_FLOW_DIR),$(HANDOFF_REVB_DIR),$(GRADE_ENV) HANDOFF_FUNC_SDC=$(abspath constraints/revb/func.sdc))
+	mkdir -p $(HANDOFF_REVB_DIR)/sdc/revb
+	cp constraints/revb/*.sdc $(HANDOFF_REVB_DIR)/sdc/revb/
+	sed -i -e 's/^set core_period_ns .*/set core_period_ns      $(GRADE_PERIOD_NS)/' \
+	  -e 's/^set core_setup_unc_ns .*/set core_setup_unc_ns   $(GRADE_SETUP_UNCERTAINTY_NS)/' \
+	  $(HANDOFF_REVB_DIR)/sdc/clocks_func.sdc
+	@grep -qx "set core_period_ns *$(GRADE_PERIOD_NS)" $(HANDOFF_REVB_DIR)/sdc/clocks_func.sdc || \
+	  { echo "handoff: revision B's clocks_func.sdc does not set its core clock"; exit 1; }
+	$(PYTHON) flow/spare_map.py --def $(REVB_FLOW_DIR)/6_final.def --map $(HANDOFF_REVB_DIR)/spare_map.txt
 	@ls -l $(HANDOFF_DIR) $(HANDOFF_DIR)/sdc $(HANDOFF_GRADE_DIR) $(HANDOFF_GRADE_DIR)/sdc \
-	  $(HANDOFF_SPARE_DIR) $(HANDOFF_SPARE_DIR)/sdc $(HANDOFF_REV2_DIR) $(HANDOFF_REV2_DIR)/sdc
+	  $(HANDOFF_SPARE_DIR) $(HANDOFF_SPARE_DIR)/sdc $(HANDOFF_REV2_DIR) $(HANDOFF_REV2_DIR)/sdc \
+	  $(HANDOFF_REVB_DIR) $(HANDOFF_REVB_DIR)/sdc
 
 # Pad table of the integration notes, from the final DEF
 pinout:
@@ -255,19 +311,20 @@ pinout:
 	$(PYTHON) flow/pinout.py --def $(FLOW_DIR)/6_final.def --doc $(PINOUT_DOC)
 
 # ----------------------------------------------------------------------------
-# Whole sign-off of the five layouts
+# Whole sign-off of the six layouts
 # ----------------------------------------------------------------------------
 # No more than two sign-off runs share the memory (each takes 10 to 21 GB,
 # and four at once were killed): release 1.0 and the release 1.1 ECO start
-# side by side, and the 125 MHz grade, the spare-cell base and its revision
-# 0x02 each start as soon as a run ends. Each run has its own folder, and its log is kept beside
-# it. The project's own checks all run, even where the sign-off or one of
+# side by side, and the 125 MHz grade, the spare-cell base, its revision
+# 0x02 and revision B each start as soon as a run ends. Each run has its own
+# folder, and its log is kept beside it. The project's own checks all run, even where the sign-off or one of
 # them fails, and any failure fails the target.
 # The memory in use is logged every 5 s from the first layout stage on.
-SIGNOFF_LAYOUTS := gds $(FLOW_DIR)/6_final_db.odb eco-gds grade-gds spare-gds rev2-gds $(REV2_NETLIST)
+SIGNOFF_LAYOUTS := gds $(FLOW_DIR)/6_final_db.odb eco-gds grade-gds spare-gds rev2-gds $(REV2_NETLIST) revb-gds
 SIGNOFF_RUN      = $(SIGNOFF_EXE) run $(1) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(2) \
                    > $(BUILD)/signoff/$(2).log 2>&1
-SIGNOFF_NAMES   := cachalot cachalot_eco1 cachalot_125mhz cachalot_125mhz_spare cachalot_125mhz_rev2
+SIGNOFF_NAMES   := cachalot cachalot_eco1 cachalot_125mhz cachalot_125mhz_spare cachalot_125mhz_rev2 \
+                   cachalot_125mhz_revb
 
 signoff:
 	@mkdir -p $(BUILD)/signoff
@@ -283,6 +340,8 @@ signoff:
 	$(call SIGNOFF_RUN,$(SPARE_CONFIG),cachalot_125mhz_spare) & running="$$running $$!"; \
 	wait -n -p ended $$running || status=1; running=$$(printf "%s " $$running | tr " " "\n" | grep -vx "$$ended"); \
 	$(call SIGNOFF_RUN,$(REV2_CONFIG),cachalot_125mhz_rev2) & running="$$running $$!"; \
+	wait -n -p ended $$running || status=1; running=$$(printf "%s " $$running | tr " " "\n" | grep -vx "$$ended"); \
+	$(call SIGNOFF_RUN,$(REVB_CONFIG),cachalot_125mhz_revb) & running="$$running $$!"; \
 	for run in $$running; do \
 	  wait $$run || status=1; \
 	done; \
@@ -294,6 +353,7 @@ signoff:
 	$(MAKE) -k grade-own-checks grade-check-floorplan || status=1; \
 	$(MAKE) -k spare-own-checks spare-check-floorplan || status=1; \
 	$(MAKE) -k rev2-own-checks rev2-check-floorplan rev2-frame-count || status=1; \
+	$(MAKE) -k revb-own-checks revb-check-floorplan revb-spare-clocks revb-frame-count || status=1; \
 	exit $$status
 
 clean:

@@ -370,3 +370,158 @@ frame sequencer with the ready bit of the cycle in which the release arrives,
 one cycle after the write. The lattice case still failed with it for a write
 in the last cycle that reads ``LAT_READY0`` as 0, and the fix was moved to the
 write's cycle.
+
+Review of revision B's spare scheme
+===================================
+
+Revision B's spare scheme (Cachalot-WFST Specification, section Spare cells
+of revision B) was reviewed before its first routed layout by a reviewer
+who had no part in it and was given the specification and the interface
+only. The review worked the cases on paper, with the cells' areas from the
+kit. It ran while the first placement was made, and its changes went into
+the specification and the flow before the first routed layout (run
+revb-01). The cases found while planning the scheme are in the same table
+(items P1 to P5). The cases, the changes and the covering tests or runs
+are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 31 22
+
+   * - Item
+     - Case
+     - Verdict
+     - Change, or reason for none
+     - Covered by
+   * - R1
+     - A fix takes a spare flop, in each mode. In func and mbist its gate,
+       enabled by the tie-high cell, clocks it in every cycle and it resets
+       with the core; in shift ``scan_en`` passes the clock whatever the
+       enable, and the chain order is unchanged; in capture it captures the
+       fix's logic. The other three flops of the gate then load their tied
+       data input.
+     - holds
+     - None. The specification states that a spare flop is on ``core_clk``
+       and resets to 0 only.
+     - Run revb-trial-01 (``make revb-trial``): a flop taken, its gate
+       enabled, timed in all four modes, equivalence, DRC and LVS
+   * - R2
+     - Scan shift and capture with the gates off. Shift moves data through
+       every spare flop (test enable on ``scan_en``); in capture an off gate
+       holds its flops, which unload what they loaded. The tied data inputs
+       are untestable, under 0.1% of the faults.
+     - holds
+     - The specification gives revision B's chain lengths and states that a
+       test-pattern tool reads the tie from the netlist.
+     - The scan shift check through the eight chains of the final netlist;
+       the spare check (chains)
+   * - R3
+     - Area share with the larger cells: the group's sum was stated as
+       153.2 um2 for 154.22 um2, and the gate's as 45.4 um2 for 45.32 um2;
+       the divisor was the base's 0.943 mm2 on one page and 0.88 mm2 on
+       another.
+     - defect
+     - Sums corrected. The ``nor2`` was then dropped (an ``o21ai`` with one
+       input held high is a NOR2), so a group takes 146.96 um2. The divisor
+       is the logic area of the layout judged, which the spare check
+       measures.
+     - Spare check (area): 3.73% of the placed logic, 3.49% of the final
+       logic (run revb-02)
+   * - R4
+     - A fix beside a macro or in a strip between macro rows: one row of
+       groups may stand about 186 um apart, so after a fix takes a kind the
+       cells beside that group may have the next one beyond 200 um; the
+       reach bound's sum was above the bound itself.
+     - weakness
+     - The spare check also requires a second spare of each kind within
+       200 um of every cell (worst 198.3 um, a multiplexer, run revb-02). The bound's
+       derivation was restated (95 + 8 + 11.2 = 114.2 um, bound 115 um).
+       Routes around macros are not measured: reach is a straight line.
+     - Spare check (reach, reach one out), shown failing by
+       ``tests/spare_check_revb_bad.sh``; straight-line reach listed in
+       ``tb/pending`` (revb:reach_straight)
+   * - R5
+     - ``set_logic_dc`` on the enables times the flops alike whether the
+       gate is off, on or wrongly tied, and must not reach power analysis
+       or a test-pattern tool.
+     - weakness
+     - The spare check holds every gate's enable to its own tie cell, its
+       test enable to ``scan_en`` and its clock to the core tree. The
+       early sign-off then showed that ``set_logic_dc`` leaves each enable
+       pin an endpoint without arrival, so the enables are held at 1 by
+       ``set_case_analysis`` (run revb-01). Power reads the simulated
+       activity.
+     - Spare check (gate ties, gate test enable, gate clock), shown failing
+       by ``tests/spare_check_revb_bad.sh``; early sign-off of run revb-02
+   * - R6
+     - The clock-power target: the argument from the gates' clock pins
+       alone passes at two groups a gate as well, and four groups a gate
+       leave about 0.10 mW of margin once the tree to each gate is counted.
+     - weakness
+     - The specification counts the tree's share. The sign-off measures the
+       whole clock power.
+     - Sign-off power (clock power), runs revb-01 and revb-02
+   * - R7
+     - Revision ties and the interface: the interface still gave ``ID`` as
+       0xCA0C0001, and the specification did not say which cell of each
+       pair carries the net at 0x10.
+     - defect
+     - The interface gives the revision rule and a table of revisions, and
+       the specification names bit 4 on its tie-high cell.
+     - Bench (every run reads ``ID`` 0xCA0C0010); the fault
+       ``revb_revision_value`` fails it
+   * - R8
+     - The antenna derivation counted both legs of a fix route.
+     - weakness
+     - Restated for one leg of up to about 280 um.
+     - None beyond the sign-off's antenna check of a fix (run
+       revb-trial-01)
+   * - R9
+     - Only the groups kept the trunk corridor; spare gates, their ties
+       and the revision pairs did not.
+     - weakness
+     - All of them keep it. The first layout still had a group 14.6 um
+       from the placed trunk, since the placement tested only a few points
+       of each box; the test now takes the whole box, with a row height for
+       the trunk's legalization.
+     - Spare check (corridor) on the final layout, shown failing by
+       ``tests/spare_check_revb_bad.sh``
+   * - R10
+     - Spare gates and their tie cells were not said to be kept from
+       repair, and the tie-high cell has no load.
+     - weakness
+     - The tie cells and their nets are kept from repair, and every gate is
+       fixed.
+     - Spare check (fixed, gate ties)
+   * - P1
+     - A spare gate whose enable is tied off stops its clock in every mode
+       for the timer (the specification's clock gates).
+     - planned
+     - The enables are held at 1 for timing in one constraint file that the
+       flow and all four modes read.
+     - ``make revb-spare-clocks``: an arrival on all 208 spare flops in all
+       four modes, none without the file; ``tests/flow_checks_bad.sh``
+       (spare_gates_off)
+   * - P2
+     - A spare flop taken as state has no reset unless one is planned.
+     - planned
+     - Every spare flop is on the core reset tree from the floorplan on.
+     - Spare check (flop reset), the reset-tree report
+   * - P3
+     - The area share and the reach margin per kind pull against each
+       other.
+     - planned
+     - One cell of each kind, no ``xor2`` or ``nor2``, a 93 um lattice:
+       3.73% of the placed logic, worst reach 98.5 um against 109.25 um
+       (run revb-02).
+     - Spare check (area, reach)
+   * - P4
+     - Fewer than four groups per gate miss the clock-power target.
+     - planned
+     - Four groups a gate, 52 gates.
+     - Spare check (gate groups), sign-off power
+   * - P5
+     - A fourth layout leg pushes CI past 20 minutes.
+     - planned
+     - The CI legs run side by side in four makes.
+     - The CI record in runs/release-1.5.rst

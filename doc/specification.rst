@@ -718,7 +718,9 @@ the final layout, with scan inputs on ``in_data[7:0]`` and scan outputs on
 ``req_addr[7:0]``. Flops
 are swapped for scan flops after the floorplan and stitched by location after
 global placement. No chain ends on the first stage of a synchronizer. A chain
-load takes about 53.3 us at 20 MHz.
+load takes about 53.3 us at 20 MHz. Revision B stitches its 208 spare flops
+into the same eight chains, which then hold 1,090 or 1,091 flops each
+(8,726 in all), and a load takes about 54.6 us.
 
 Floorplan
 =========

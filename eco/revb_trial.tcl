@@ -27,5 +27,4 @@ if {$driver eq "NULL" || ![string match spare_gate_* [[$driver getInst] getName]
 }
 set gate [[$driver getInst] getName]
 eco_connect $gate GATE ${gate}_on_net
-dict set spare_used $gate "enabled for $flop"
-dict set spare_used ${gate}_on "enable of $gate"
+dict set spare_used $gate "enabled for $flop, by its tie-high cell"

@@ -33,7 +33,12 @@ read_db $build_dir/6_final.odb
 # The functional constraints set input transitions and no driving cell, so
 # no arc of the view carries a cell of another corner.
 set ::clock_tree_built 1
-read_sdc [file join [file dirname [info script]] .. constraints func.sdc]
+# A revision with constraints of its own names its functional mode's file
+if {[info exists ::env(HANDOFF_FUNC_SDC)]} {
+  read_sdc $::env(HANDOFF_FUNC_SDC)
+} else {
+  read_sdc [file join [file dirname [info script]] .. constraints func.sdc]
+}
 read_spef $out_dir/cachalot_chip_$corner.spef
 
 write_timing_model -library_name cachalot_chip_$corner $out_dir/cachalot_chip_$corner.lib
