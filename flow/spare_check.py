@@ -875,7 +875,8 @@ def revb_gates(links, gates, gate_ties, behind, flop_gate, used):
         enable = links.net(name, "GATE")
         wanted = (on, "L_HI") if name in used else (off, "L_LO")
         other = (off, "L_LO") if name in used else (on, "L_HI")
-        if enable != f"{name}_enable":
+        # A fix may move the enable pin to the tie-high cell's own net
+        if enable != f"{name}_enable" and not (name in used and enable == f"{on}_net"):
             tie_problems.append(f"{name}/GATE on {enable}")
         elif links.driver.get(enable) != wanted:
             tie_problems.append(f"{name}_enable driven by {(links.driver.get(enable) or ('nothing',))[0]}")
