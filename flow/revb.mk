@@ -186,7 +186,7 @@ revb-map: $(REVB_GDS)
 # Every endpoint timed with the drawn fill of revision B's GDS
 # ----------------------------------------------------------------------------
 revb-fill-timing: $(REVB_GDS) $(REVB_FLOW_DIR)/6_final_db.odb
-	$(REVB_MAKE) -j2 FILL_TIMING_SCOPE=design FILL_TIMING_DIR=$(REVB_DIR)/fill_timing \
+	$(REVB_MAKE) -j2 FILL_TIMING_SCOPE=design FILL_TIMING_DIR=$(REVB_DIR)/fill_timing FILL_TIMING_SDC_DIR=constraints/revb \
 	  FILL_TIMING_REPORT=$(REVB_DIR)/fill_timing.rpt FILL_TIMING_GDS=$(REVB_GDS) fill-timing
 
 # ----------------------------------------------------------------------------
