@@ -4,6 +4,7 @@
 # ============================================================================
 import argparse
 import os
+import re
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
@@ -59,11 +60,30 @@ def main():
         print(f"spare map: FAIL: no spare cells in {arguments.layout}")
         return 1
 
+    # Spare clock gates and their tie cells, where the layout has them
+    gate_name = re.compile(r"^spare_gate_(\d+)(?:_(off|on))?$")
+    gates = 0
+    for name, component in components.items():
+        found = gate_name.match(name)
+        if not found:
+            continue
+        if component["box"] is None:
+            print(f"spare map: FAIL: {name} is not placed")
+            return 1
+        kind = {"off": "tielo", "on": "tiehi"}.get(found.group(2), "gate")
+        state = ("used" if name in used else "free",) if arguments.used else ()
+        rows.append(("gate_%s" % found.group(1), kind, name, component["master"], component["box"][0],
+                     component["box"][1], component["orient"]) + state)
+        gates += kind == "gate"
+
     with open(arguments.map, "w") as stream:
         stream.write("# Spare cells of the final layout, written by flow/spare_map.py from %s\n"
                      % os.path.basename(arguments.layout))
         stream.write("# Locations are the lower-left corners in um. Inputs are tied to the group's tie cells\n")
         stream.write("# and outputs are open.\n")
+        if gates:
+            stream.write("# A spare gate clocks the flops of four or more groups; its enable is on its tie-low\n"
+                         "# cell and a fix that takes one of those flops moves it to its tie-high cell.\n")
         if arguments.used:
             stream.write("# A used cell serves a fix and is no longer free.\n")
         header = ("group", "kind", "instance", "cell", "x_um", "y_um", "orient") + (("state",) if arguments.used else ())
@@ -76,7 +96,8 @@ def main():
         with open(arguments.boxes, "w") as stream:
             for label, box in sorted(used_boxes.items() if arguments.used else groups.items()):
                 stream.write("%s %.2f %.2f %.2f %.2f\n" % ((label,) + box))
-    print(f"spare map: {len(rows)} cells in {len(groups)} groups written to {arguments.map}"
+    print(f"spare map: {len(rows)} cells in {len(groups)} groups" + (f" and {gates} gates" if gates else "")
+          + f" written to {arguments.map}"
           + (f", {len(used)} used" if arguments.used else ""))
     return 0
 
