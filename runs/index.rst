@@ -390,3 +390,36 @@ the base as run release-1.3 wrote them).
      - -
      - 0
      - -
+   * - revb-01
+     - 70e862d to e1b7c78
+     - revision B's first layout: early sign-off failed on the spare gates'
+       enables under set_logic_dc; whole sign-off passed but the record,
+       clock power 15.49 mW over the 12.75 mW target; corridor 14.6 um
+     - +0.396 (8.0 ns)
+     - 0
+     - +0.085
+     - -
+     - 0
+     - 208 groups, 52 gates, 3.75% of the placed logic
+   * - revb-02
+     - e1b7c78 (checks of 2c22158)
+     - revision B with drive 2 leaf buffers: whole sign-off passed but the
+       record; own checks, spare check, spare clocks pass; clock power
+       11.06 mW
+     - +0.578 (8.0 ns)
+     - 0
+     - +0.051
+     - -
+     - 0
+     - 3.49% of the final logic, reach per kind at most 98.5 um
+   * - revb-trial-01
+     - 3a5532b to 2c22158
+     - trial metal fix on revision B's final layout: a spare flop taken,
+       its gate's enable on the tie-high cell; sign-off fix checks pass,
+       layers below Metal1 unchanged, spare check passes after its fix
+     - +0.578 (8.0 ns)
+     - 0
+     - +0.051
+     - -
+     - 0
+     - 0 cells added or moved, 3 spares used, 6 nets routed again
