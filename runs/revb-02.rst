@@ -51,7 +51,7 @@ clock power, mW                             12.22            14.34            11
 IR drop, VDD / VSS                          0.787% / 0.630%  0.800% / 0.661%  0.772% / 0.623%
 logic cells (sign-off)                      34,201           33,911           33,793
 spare cells                                 -                2,870            2,236
-spare area share of the final logic        -                3.67%            3.49%
+spare area share of the final logic         -                3.67%            3.49%
 chain lengths                               1,064 / 1,065    1,064 / 1,065    1,090 / 1,091
 utilization at global placement             51.35%           52.09%           52.01%
 wire length, mm                             3,861            4,048            4,099

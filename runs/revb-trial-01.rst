@@ -1,6 +1,6 @@
-=====================================================================
+======================================================================
 revb-trial-01 - a metal fix that takes one of revision B's spare flops
-=====================================================================
+======================================================================
 
 1. Change
 =========
