@@ -50,6 +50,23 @@ cachalot_125mhz_rev2,setup_slack_ns,0.38373
 cachalot_125mhz_rev2,synth_cells,35989
 cachalot_125mhz_rev2,timed_endpoints,89738
 cachalot_125mhz_rev2,wire_length_um,4.05173e+06
+cachalot_125mhz_revb,bench_arcs_per_cycle,1
+cachalot_125mhz_revb,bench_cycles,43339
+cachalot_125mhz_revb,bench_virus_busy_from_ns,243774
+cachalot_125mhz_revb,bench_virus_busy_to_ns,247723
+cachalot_125mhz_revb,cell_area_um2,977695
+cachalot_125mhz_revb,core_area_um2,4.60978e+06
+cachalot_125mhz_revb,die_area_um2,8.9626e+06
+cachalot_125mhz_revb,excepted_endpoints,17892
+cachalot_125mhz_revb,exceptions,20
+cachalot_125mhz_revb,hold_slack_ns,0.050916
+cachalot_125mhz_revb,max_delays_ns,28
+cachalot_125mhz_revb,period_ns,8
+cachalot_125mhz_revb,power_mw,87.3903
+cachalot_125mhz_revb,setup_slack_ns,0.577768
+cachalot_125mhz_revb,synth_cells,35751
+cachalot_125mhz_revb,timed_endpoints,91406
+cachalot_125mhz_revb,wire_length_um,4.09896e+06
 cachalot_125mhz_spare,bench_arcs_per_cycle,1
 cachalot_125mhz_spare,bench_cycles,43339
 cachalot_125mhz_spare,bench_virus_busy_from_ns,243774
