@@ -8,9 +8,10 @@ is named; hold is the worst hold slack over both corners. A dash marks a
 figure that the stage does not give. Each run has a record of the same name
 in this folder, but eco-record, which ``eco-01.rst`` describes.
 ``signoff.csv`` holds the figures that the sign-off's ``--record`` wrote for
-its check ``record`` in run release-1.4, for all five configurations (the
-rows of 1.0, 1.1 and the grade as run release-1.2 wrote them, and those of
-the base as run release-1.3 wrote them).
+its check ``record``, for all six configurations (the rows of 1.0, 1.1 and
+the grade as run release-1.2 wrote them, those of the base as run
+release-1.3 wrote them, those of rev2 as run release-1.4 wrote them, and
+those of revision B as run release-1.5 wrote them).
 
 .. list-table::
    :header-rows: 1
@@ -423,3 +424,32 @@ the base as run release-1.3 wrote them).
      - -
      - 0
      - 0 cells added or moved, 3 spares used, 6 nets routed again
+   * - release-1.5
+     - 96966d5 (record a41ba12)
+     - clean make signoff of six configurations, all SIGNOFF PASS with own
+       checks, 179 min, peak 42.20 GB; handoff; revision B --release
+     - +0.578 (8.0 ns)
+     - 0
+     - +0.051
+     - -
+     - 0
+     - 2,236 spare cells, 3.49% of the final logic
+   * - fill-timing-05
+     - 96966d5
+     - drawn fill on every endpoint of revision B, every mode at both
+       corners
+     - +0.338 (func, drawn fill)
+     - -
+     - +0.079 (fast, drawn fill)
+     - -
+     - -
+     - 168.9 pF of fill on 52,293 nets
+   * - extra-drc-15
+     - 96966d5
+     - the kit's extra DRC rules on revision B's GDS
+     - -
+     - -
+     - -
+     - -
+     - 0
+     - -
