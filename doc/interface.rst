@@ -66,7 +66,9 @@ and may drop ``in_valid`` between words. ``in_ready`` falls only when one of
 the two inbound FIFOs (eight words each) is full, and while a reset, the
 state-cache clear after it or BIST is in progress. The FIFO count includes the
 word in the capture register, and room for a word taken at the current edge is
-reserved only when ``in_valid`` is high.
+reserved only when ``in_valid`` is high. The core takes one word from the score
+FIFO in every core cycle outside the clear pass and BIST, so score words and
+commands alone never hold ``in_ready`` low.
 
 Score words and commands (tags 0 and 3) pass through the score FIFO, and fill
 words (tags 1 and 2) through the fill FIFO. Each kind keeps its order, and
@@ -183,7 +185,8 @@ A write stores its data. A read loads the register's value into bits 31:0 of the
 shift register, and the next frame shifts it out. That frame therefore returns
 bits 47:32 of the read frame unchanged, followed by the 32-bit value. After a
 write, the next frame returns the write frame unchanged. A frame with a nonzero
-value in bits 46:40 is not executed, and a read of it returns 0.
+value in bits 46:40 is not executed, and a read of it returns bits 47:32 of the
+frame unchanged and bits 31:0 at 0.
 
 ``ring_sel`` must be low on at least eight consecutive rising edges between
 frames, the execution edge included, and on at least eight rising edges after
@@ -245,7 +248,7 @@ Address    Name              Access  Reset         Content
 0x2A       OFFSET            RO      0x0           accumulated normalization offset, signed
 0x2B       CUTOFF            RO      0x1F          cutoff bin, bits 6:0
 0x30       LAT_INDEX         RO      0x0           index of the next lattice record, bits 9:0
-0x31       LAT_RELEASE       WO      none          bank to release, bit 0
+0x31       LAT_RELEASE       WO      none          bank to release, bit 0, reads 0
 0x32       LAT_ADDR          RW      0x0           record to read, bits 9:0
 0x33       LAT_LO            RO      0x0           bits 31:0 of that record
 0x34       LAT_HI            RO      0x0           bits 63:32 of that record
@@ -275,8 +278,10 @@ The counters at 0x20 to 0x27 saturate at all ones. ``ARCS`` and ``CYCLES`` are
 loaded at the end of each emitting pass and hold the figures of the last
 finished pass. ``ARCS`` counts each emitting arc of a scanned token that the
 cutoff did not prune, once, whatever its probes, beam result or replays.
-Epsilon arcs met in the emitting pass are not counted. ``TOKEN_DROPS`` counts
-one for each update that meets full overflow entries. START sets
+Epsilon arcs met in the emitting pass are not counted. ``CYCLES`` is 0 after a
+pass that expanded no arc. ``TOKEN_DROPS`` counts one for each update that
+meets full overflow entries. An update that finds its key among the entries is
+not counted, even when all eight are full. START sets
 ``FRAME_COUNT`` to 0 and clears ``ARCS``, ``MISS_STALLS``, ``COLL_STALLS``,
 ``OVERRUNS``, ``TOKEN_DROPS`` and ``LAT_DROPS``. A core reset clears all
 registers of the core domain.
@@ -285,9 +290,10 @@ registers of the core domain.
 (0xFFE00000) while no update has written the current table since it was
 cleared, as after a reset. ``CUTOFF`` is updated at the first copy of each
 frame's epsilon passes, even when no token is dirty, and set to
-``HIST_BINS - 1`` (0x1F) by START and by a reset. ``OFFSET`` is set to 0 by
-START, and when ``FRAME_DONE`` is set it includes the value subtracted in that
-frame.
+``HIST_BINS - 1`` (0x1F) by a reset. START and BIST set ``ACTIVE`` to 0,
+``BEST`` to -2^21 and ``CUTOFF`` to ``HIST_BINS - 1`` as they clear the
+tables. ``OFFSET`` is set to 0 by START, and when ``FRAME_DONE`` is set it
+includes the value subtracted in that frame.
 
 CONTROL
 -------
@@ -366,11 +372,12 @@ Configuration
 -------------
 
 ``BEAM``, ``MAX_ACTIVE``, ``HIST_SHIFT``, ``EPS_LIMIT`` and ``WEIGHT0`` to
-``WEIGHT7`` are sampled in the first core cycle of START and of each frame. A
-write completed before that cycle is used for the whole frame, and a later one
-takes effect from the next frame. Weight code ``c`` of an arc word selects
-``WEIGHT(c >> 1)``, bits 15:0 when ``c`` is even and bits 31:16 when it is
-odd.
+``WEIGHT7`` are sampled in the first core cycle of START and of each frame,
+which is the cycle in which the sequencer begins to decode it and can come long
+after its last score word. A write completed before that cycle is used for the
+whole frame, and a later one takes effect from the next frame. Weight code
+``c`` of an arc word selects ``WEIGHT(c >> 1)``, bits 15:0 when ``c`` is even
+and bits 31:16 when it is odd.
 
 Lattice readout
 ---------------
@@ -455,9 +462,10 @@ in the following table, or the order is stated to be free.
      - The clear pass ends before any lookup or request, since ``in_ready`` is
        low until it ends.
    * - A ring write of a configuration register and its use by the core
-     - The value is sampled in the first core cycle of START and of each frame.
-       A write completed before that cycle applies to that frame, a later one
-       from the next frame.
+     - The value is sampled in the first core cycle of START and of each frame,
+       which is the cycle in which the sequencer begins to decode it and can
+       come long after its last score word. A write completed before that cycle
+       applies to that frame, a later one from the next frame.
    * - A ring read of a counter while it counts
      - The value held in the core cycle in which the request is seen.
    * - A ring read of ``OFFSET``, ``CUTOFF``, ``ACTIVE`` or ``BEST`` while
@@ -526,6 +534,8 @@ in the following table, or the order is stated to be free.
    * - A core soft reset during BIST
      - BIST stops, ``BIST_STATUS`` returns to 0, and the state cache is
        cleared as after each core reset.
+   * - A port soft reset during BIST
+     - BIST goes on, and ``in_ready`` rises when both have ended.
    * - A ring frame during a ring-domain reset
      - Ignored.
    * - A ring frame that ends during the previous core access

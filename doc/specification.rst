@@ -84,7 +84,8 @@ Stage  Work
 S1     Token scan. The next occupied slot is found from the valid vector (the
        overflow entries follow the slots), read on port A of the current table,
        and its state is looked up in the state cache. The score is normalized
-       and the pruning cutoff applied. Tokens wait in a short queue.
+       and the pruning cutoff applied. A token that the cutoff prunes is not
+       looked up and sends no request. Tokens wait in a short queue.
 S2     Arc iterator. The token's arcs are stepped through in address order, one
        a cycle. The line tag is compared, the arc bank is read and the arc word
        is expanded into destination, label, epsilon flag and weight.
@@ -153,7 +154,8 @@ new token replaces the lowest-scoring entry (the first one by entry index among
 equals) if its score is greater, and is dropped otherwise. Each update that
 meets full overflow entries increments ``TOKEN_DROPS`` once and latches the
 error ``TOKEN_DROP``, whether the new token or the replaced entry is lost.
-Tokens dropped by the beam are not counted. Cycles lost to
+An update that finds its key among the entries is not counted, even when all
+eight are full. Tokens dropped by the beam are not counted. Cycles lost to
 probes and overflow are counted in ``COLL_STALLS``.
 
 Arc cache and fills
@@ -238,7 +240,8 @@ Bits     Field        Meaning
 =======  ===========  =============================================================
 
 A state key has 16 bits and an arc word address 16 bits. The arcs of a state
-are contiguous in the arc memory and may cross line boundaries.
+are contiguous in the arc memory and may cross line boundaries. An arc range
+that passes 0xFFFF continues at address 0.
 
 State entry
 -----------
@@ -349,7 +352,8 @@ Utterance and frames
 START is accepted only while no loaded frame waits or is being decoded. It
 clears both token tables and the lattice, writes the start record (kind 0,
 frame 0, word 0, bp 0, score 0) at index 0, inserts the start state into the
-next table with score 0 and bp 0, runs the epsilon passes and swaps. It sets
+next table with score 0 and bp 0, which sets ``B`` of that table to 0, runs the
+epsilon passes and swaps. It sets
 ``FRAME_COUNT`` and ``OFFSET`` to 0 and the cutoff to ``HIST_BINS - 1``. START
 leaves the arc cache and the state cache as they are, because only a reset and
 BIST invalidate them. A score buffer that is loading when START arrives goes on
@@ -631,10 +635,11 @@ core soft reset    All core-domain state returns to its power-up value, the
                    as overruns until the next FRAME. A new START is needed.
 port soft reset    The port domain and the FIFOs restart, except the owed count. The
                    owed fill words are taken and discarded, and requests not yet
-                   sent are dropped. The core drops its outstanding miss and
-                   requests it again, and the open score buffer is freed. Score
-                   words are discarded and counted as overruns until the next
-                   FRAME. Decoding goes on.
+                   sent are dropped. The core drops its outstanding request and
+                   requests the line or state entry again when it is next
+                   needed. The open score buffer is freed. Score words are
+                   discarded and counted as overruns until the next FRAME.
+                   Decoding goes on.
 =================  ===================================================================
 
 While the core domain is in reset, ring reads of core registers return 0 and
@@ -668,13 +673,17 @@ everything that points into them:
 
 * the state cache, by its 512-cycle write pass,
 * the arc-cache tags,
-* both valid vectors, the dirty marks and the overflow entries of both tables,
+* both valid vectors, the dirty marks, the overflow entries and ``B`` of both
+  tables,
 * the score buffers (both free, no frame loading),
 * the lattice (write index 0, both banks free).
 
 ``BIST_STATUS`` then shows done, and pass if no macro failed, and ``in_ready``
 rises. A START is
-needed before decoding resumes. Score words that arrive before the next FRAME
+needed before decoding resumes. A frame loaded after a core reset or BIST and
+before START is decoded over the empty tables. It expands no arc and writes no
+record, but sets ``FRAME_DONE``, counts in ``FRAME_COUNT`` and adds -2^21 to
+``OFFSET``. Score words that arrive before the next FRAME
 are discarded as overruns.
 
 The core takes bus words until the cycle after the one in which the start is

@@ -390,7 +390,8 @@ class Decoder:
 
     def _open_frame(self):
         if self.loading is not None:
-            self.errors |= ERR_SHORT_FRAME
+            if self.loading:
+                self.errors |= ERR_SHORT_FRAME
             self.loading = []
         elif len(self.held) < 2:
             self.loading = []
