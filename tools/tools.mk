@@ -42,6 +42,10 @@ GRADE_CTS_TOOL_ARGS = -max_skew 0.4 -latency_as_skew
 # ----------------------------------------------------------------------------
 SIM_CMD = $(SIM_EXE) sim --threads $(SIM_THREADS)
 
+# Options of the simulator for a define and for a library of cell models
+SIM_DEFINE  = -D
+SIM_LIBRARY = -v
+
 # ----------------------------------------------------------------------------
 # Equivalence
 # ----------------------------------------------------------------------------
