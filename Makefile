@@ -39,7 +39,7 @@ help:
 	@echo "make eco-layout the release 1.1 ECO on the release 1.0 layout"
 	@echo "make eco-gds    the GDS of the ECO layout"
 	@echo "make eco-mutants the ECO's function checks and mutants"
-	@echo "make handoff    the hand-off views of the ECO layout in build/handoff, of the 125 MHz grade in build/handoff/125mhz of the spare-cell base in build/handoff/125mhz_spare, of rev2 in build/handoff/125mhz_rev2 and of revision B in build/handoff/125mhz_revb"
+	@echo "make handoff    the hand-off views of the ECO layout in build/handoff, of the 125 MHz grade in build/handoff/125mhz of the spare-cell base in build/handoff/125mhz_spare, of rev2 in build/handoff/125mhz_rev2, of revision B in build/handoff/125mhz_revb and of revision C in build/handoff/125mhz_revc"
 	@echo "make pinout     the pad table of doc/integration.rst, from the final DEF"
 	@echo "make grade-bench        the 125 MHz grade's function checks, at 8.0 ns"
 	@echo "make grade-mutants      the grade's function checks and mutants"
@@ -89,6 +89,14 @@ help:
 	@echo "make revb-map           revision B's spare-cell map and picture"
 	@echo "make revb-fill-timing   every endpoint of revision B timed with its drawn fill (revb-extra-drc: the extra rules)"
 	@echo "make revb-trial         trial metal fix of revision B that takes a spare flop into use"
+	@echo "make revc-bench         revision C's function checks at 8.0 ns (revc-mutants, revc-coverage, revc-frame-count)"
+	@echo "make revc-start-overruns  OVERRUNS of score words after START, on revision C and on revision B"
+	@echo "make revc-port-reset-check  FIFO reset and flush at core_clk edges, on revision C and on revision B"
+	@echo "make revc-place         revision C's floorplan, scan and placement (revc-flow-checks, revc-equiv, revc-early)"
+	@echo "make revc-gds           revision C's layout, filled GDS and sign-off database"
+	@echo "make revc-reset-removal rst_n removal in shift and capture at both corners of revision C's final layout"
+	@echo "make revc-own-checks    scan shift, reset X, clock, IR hot spots, reset and spare checks of revision C"
+	@echo "make revc-signoff       revision C's layout, sign-off and every own check"
 
 # ----------------------------------------------------------------------------
 # Content stamps: a stage reruns when the content of its inputs changes
@@ -156,6 +164,7 @@ include flow/spare.mk
 include flow/spare_trial.mk
 include flow/rev2.mk
 include flow/revb.mk
+include flow/revc.mk
 
 # ----------------------------------------------------------------------------
 # Equivalence and early sign-off of the placed design
@@ -184,14 +193,16 @@ TEST_LEG_BASE     := grade-place grade-flow-checks grade-early grade-equiv grade
                      spare-bench spare-place spare-flow-checks spare-early spare-equiv spare-check-floorplan
 TEST_LEG_REVB     := revb-mutants revb-frame-count revb-place revb-flow-checks revb-spare-clocks revb-equiv \
                      revb-early revb-check-floorplan revb-check rev2-mutants rev2-frame-count
-TEST_LEGS         := function release base revb
+TEST_LEG_REVC     := revc-mutants revc-frame-count revc-start-overruns revc-port-reset-check revc-place \
+                     revc-flow-checks revc-spare-clocks revc-equiv revc-early revc-check-floorplan revc-check
+TEST_LEGS         := function release base revb revc
 
 .PHONY: test test-sources
 
 test-sources:
 	$(MAKE) $(ECO_SRC)/design.json $(GRADE_SRC)/design.json $(SPARE_SRC)/design.json $(REV2_SRC)/design.json \
-	  $(REVB_SRC)/design.json
-	$(MAKE) $(SYNTH_DIR)/cachalot_chip.v $(GRADE_NETLIST) $(SPARE_NETLIST) $(REVB_NETLIST)
+	  $(REVB_SRC)/design.json $(REVC_SRC)/design.json
+	$(MAKE) $(SYNTH_DIR)/cachalot_chip.v $(GRADE_NETLIST) $(SPARE_NETLIST) $(REVB_NETLIST) $(REVC_NETLIST)
 
 test: test-sources
 	@mkdir -p $(BUILD)/ci
@@ -199,7 +210,7 @@ test: test-sources
 	for leg in $(TEST_LEGS); do \
 	  case $$leg in \
 	    function) targets="$(TEST_LEG_FUNCTION)";; release) targets="$(TEST_LEG_RELEASE)";; \
-	    base) targets="$(TEST_LEG_BASE)";; revb) targets="$(TEST_LEG_REVB)";; \
+	    base) targets="$(TEST_LEG_BASE)";; revb) targets="$(TEST_LEG_REVB)";; revc) targets="$(TEST_LEG_REVC)";; \
 	  esac; \
 	  ( begin=$$(date +%s); $(MAKE) $$targets > $(BUILD)/ci/$$leg.log 2>&1; code=$$?; \
 	    echo "$$leg: exit $$code, $$(( $$(date +%s) - begin )) s" > $(BUILD)/ci/$$leg.time; exit $$code ) & \
@@ -231,6 +242,7 @@ HANDOFF_GRADE_DIR := $(HANDOFF_DIR)/125mhz
 HANDOFF_SPARE_DIR := $(HANDOFF_DIR)/125mhz_spare
 HANDOFF_REV2_DIR  := $(HANDOFF_DIR)/125mhz_rev2
 HANDOFF_REVB_DIR  := $(HANDOFF_DIR)/125mhz_revb
+HANDOFF_REVC_DIR  := $(HANDOFF_DIR)/125mhz_revc
 HANDOFF_CORNERS   := slow typ fast
 HANDOFF_SDC       := $(filter-out $(FLOW_SDC),$(wildcard constraints/*.sdc))
 HANDOFF_FILES     := 6_final.odb 6_final.def 6_final_db.odb $(GDS_TOP).gds
@@ -301,9 +313,19 @@ handoff:
 	@grep -qx "set core_period_ns *$(GRADE_PERIOD_NS)" $(HANDOFF_REVB_DIR)/sdc/clocks_func.sdc || \
 	  { echo "handoff: revision B's clocks_func.sdc does not set its core clock"; exit 1; }
 	$(PYTHON) flow/spare_map.py --def $(REVB_FLOW_DIR)/6_final.def --map $(HANDOFF_REVB_DIR)/spare_map.txt
+	$(call handoff_views,$(REVC_FLOW_DIR),$(HANDOFF_REVC_DIR),$(GRADE_ENV) HANDOFF_FUNC_SDC=$(abspath constraints/revc/func.sdc))
+	mkdir -p $(HANDOFF_REVC_DIR)/sdc/revb $(HANDOFF_REVC_DIR)/sdc/revc
+	cp constraints/revb/*.sdc $(HANDOFF_REVC_DIR)/sdc/revb/
+	cp constraints/revc/*.sdc $(HANDOFF_REVC_DIR)/sdc/revc/
+	sed -i -e 's/^set core_period_ns .*/set core_period_ns      $(GRADE_PERIOD_NS)/' \
+	  -e 's/^set core_setup_unc_ns .*/set core_setup_unc_ns   $(GRADE_SETUP_UNCERTAINTY_NS)/' \
+	  $(HANDOFF_REVC_DIR)/sdc/clocks_func.sdc
+	@grep -qx "set core_period_ns *$(GRADE_PERIOD_NS)" $(HANDOFF_REVC_DIR)/sdc/clocks_func.sdc || \
+	  { echo "handoff: revision C's clocks_func.sdc does not set its core clock"; exit 1; }
+	$(PYTHON) flow/spare_map.py --def $(REVC_FLOW_DIR)/6_final.def --map $(HANDOFF_REVC_DIR)/spare_map.txt
 	@ls -l $(HANDOFF_DIR) $(HANDOFF_DIR)/sdc $(HANDOFF_GRADE_DIR) $(HANDOFF_GRADE_DIR)/sdc \
 	  $(HANDOFF_SPARE_DIR) $(HANDOFF_SPARE_DIR)/sdc $(HANDOFF_REV2_DIR) $(HANDOFF_REV2_DIR)/sdc \
-	  $(HANDOFF_REVB_DIR) $(HANDOFF_REVB_DIR)/sdc
+	  $(HANDOFF_REVB_DIR) $(HANDOFF_REVB_DIR)/sdc $(HANDOFF_REVC_DIR) $(HANDOFF_REVC_DIR)/sdc
 
 # Pad table of the integration notes, from the final DEF
 pinout:
@@ -311,20 +333,21 @@ pinout:
 	$(PYTHON) flow/pinout.py --def $(FLOW_DIR)/6_final.def --doc $(PINOUT_DOC)
 
 # ----------------------------------------------------------------------------
-# Whole sign-off of the six layouts
+# Whole sign-off of the seven layouts
 # ----------------------------------------------------------------------------
 # No more than two sign-off runs share the memory (each takes 10 to 21 GB,
 # and four at once were killed): release 1.0 and the release 1.1 ECO start
 # side by side, and the 125 MHz grade, the spare-cell base, its revision
-# 0x02 and revision B each start as soon as a run ends. Each run has its own
+# 0x02, revision B and revision C each start as soon as a run ends. Each run has its own
 # folder, and its log is kept beside it. The project's own checks all run, even where the sign-off or one of
 # them fails, and any failure fails the target.
 # The memory in use is logged every 5 s from the first layout stage on.
-SIGNOFF_LAYOUTS := gds $(FLOW_DIR)/6_final_db.odb eco-gds grade-gds spare-gds rev2-gds $(REV2_NETLIST) revb-gds
+SIGNOFF_LAYOUTS := gds $(FLOW_DIR)/6_final_db.odb eco-gds grade-gds spare-gds rev2-gds $(REV2_NETLIST) revb-gds \
+                   revc-gds
 SIGNOFF_RUN      = $(SIGNOFF_EXE) run $(1) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(2) \
                    > $(BUILD)/signoff/$(2).log 2>&1
 SIGNOFF_NAMES   := cachalot cachalot_eco1 cachalot_125mhz cachalot_125mhz_spare cachalot_125mhz_rev2 \
-                   cachalot_125mhz_revb
+                   cachalot_125mhz_revb cachalot_125mhz_revc
 
 signoff:
 	@mkdir -p $(BUILD)/signoff
@@ -342,6 +365,8 @@ signoff:
 	$(call SIGNOFF_RUN,$(REV2_CONFIG),cachalot_125mhz_rev2) & running="$$running $$!"; \
 	wait -n -p ended $$running || status=1; running=$$(printf "%s " $$running | tr " " "\n" | grep -vx "$$ended"); \
 	$(call SIGNOFF_RUN,$(REVB_CONFIG),cachalot_125mhz_revb) & running="$$running $$!"; \
+	wait -n -p ended $$running || status=1; running=$$(printf "%s " $$running | tr " " "\n" | grep -vx "$$ended"); \
+	$(call SIGNOFF_RUN,$(REVC_CONFIG),cachalot_125mhz_revc) & running="$$running $$!"; \
 	for run in $$running; do \
 	  wait $$run || status=1; \
 	done; \
@@ -354,6 +379,8 @@ signoff:
 	$(MAKE) -k spare-own-checks spare-check-floorplan || status=1; \
 	$(MAKE) -k rev2-own-checks rev2-check-floorplan rev2-frame-count || status=1; \
 	$(MAKE) -k revb-own-checks revb-check-floorplan revb-spare-clocks revb-frame-count || status=1; \
+	$(MAKE) -k revc-own-checks revc-check-floorplan revc-spare-clocks revc-frame-count revc-start-overruns \
+	  revc-port-reset-check revc-reset-removal || status=1; \
 	exit $$status
 
 clean:
