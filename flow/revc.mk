@@ -200,12 +200,14 @@ revc-fill-timing: $(REVC_GDS) $(REVC_FLOW_DIR)/6_final_db.odb
 REVC_SIM_ENV = SIM="$(SIM_CMD)" SIM_DEFINE="$(SIM_DEFINE)" SIM_LIBRARY="$(SIM_LIBRARY)"
 
 # Every score word sent after START counts in OVERRUNS, with HIST_BINS 32
-# and 128
+# and 128. The +port_reset run holds the Interface's rules for the words
+# around a port soft reset and for the fall and rise of in_ready.
 revc-start-overruns: $(REVC_SRC)/design.json $(REVB_SRC)/design.json
 	@status=0; \
 	for bins in 32 128; do \
 	  $(REVC_SIM_ENV) tests/start_overruns.sh $(REVC_DIR)/start_overruns_$$bins $(REVC_SRC) $$bins || status=1; \
 	done; \
+	$(REVC_SIM_ENV) tests/start_overruns.sh $(REVC_DIR)/port_reset_words $(REVC_SRC) 32 +port_reset || status=1; \
 	if $(REVC_SIM_ENV) tests/start_overruns.sh $(REVC_DIR)/start_overruns_revb $(REVB_SRC) 32 > /dev/null; then \
 	  echo "revc-start-overruns: the test passed on revision B, which loses words after START"; status=1; \
 	else \

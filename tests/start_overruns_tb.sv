@@ -24,7 +24,14 @@ module start_overruns_tb;
   localparam int  RING_GAP     = 8;
   localparam int  BUSY_POLLS   = 20;
 
+  localparam int  RESET_TRIALS     = 48;
+  localparam int  RESET_FALL_EDGE  = 3;
+  localparam int  RESET_RISE_EDGES = 9;
+  localparam int  RESET_EDGE_LIMIT = 200;
+  localparam real EDGE_SEPARATION  = 0.4;
+
   localparam logic [7:0] REG_ID       = 8'h00;
+  localparam logic [7:0] REG_CONTROL  = 8'h01;
   localparam logic [7:0] REG_STATUS   = 8'h02;
   localparam logic [7:0] REG_ERRORS   = 8'h03;
   localparam logic [7:0] REG_OVERRUNS = 8'h25;
@@ -33,6 +40,8 @@ module start_overruns_tb;
   localparam int STATUS_ERROR = 4;
   localparam int STATUS_BUSY  = 8;
   localparam int STATUS_INIT  = 10;
+
+  localparam logic [31:0] CONTROL_PORT_RESET = 32'h2;
 
   localparam logic [31:0] ERRORS_OVERRUN = 32'h1;
   localparam logic [31:0] ERRORS_ALL     = 32'h7F;
@@ -97,6 +106,11 @@ module start_overruns_tb;
   longint port_edges = 0;
   realtime core_edge_time = 0.0;
 
+  // A pending delay stretches one high phase of its clock, which moves all
+  // later edges against the other clocks. Only the port reset trials set one.
+  realtime core_delay = 0.0;
+  realtime ring_delay = 0.0;
+
   initial begin
     #(CORE_FIRST);
     forever begin
@@ -104,6 +118,10 @@ module start_overruns_tb;
       core_edge_time = $realtime;
       core_clk = 1'b1;
       #(CORE_PERIOD / 2.0);
+      if (core_delay > 0.0) begin
+        #(core_delay);
+        core_delay = 0.0;
+      end
       core_clk = 1'b0;
       #(CORE_PERIOD / 2.0);
     end
@@ -125,6 +143,10 @@ module start_overruns_tb;
     forever begin
       ring_clk = 1'b1;
       #(RING_PERIOD / 2.0);
+      if (ring_delay > 0.0) begin
+        #(ring_delay);
+        ring_delay = 0.0;
+      end
       ring_clk = 1'b0;
       #(RING_PERIOD / 2.0);
     end
@@ -253,6 +275,30 @@ module start_overruns_tb;
   // the header of a read with the register's value, or a write unchanged.
   logic [47:0] ring_previous;
   bit          ring_previous_valid = 1'b0;
+
+  // Execution edges as the pins show them
+  // The chip executes a frame at the first rising ring_clk edge at which
+  // ring_sel is 0, one edge after the edge that takes the frame's last bit.
+  logic [47:0] ring_shadow        = '0;
+  bit          ring_sel_last      = 1'b0;
+  int          ring_executions    = 0;
+  logic [47:0] executed_frame     = '0;
+  longint      executed_port_edge = 0;
+  realtime     executed_time      = 0.0;
+  realtime     executed_core_time = 0.0;
+
+  always @(posedge ring_clk) begin
+    if (ring_sel === 1'b1) begin
+      ring_shadow = {ring_shadow[46:0], ring_din};
+    end else if (ring_sel_last) begin
+      executed_frame     = ring_shadow;
+      executed_port_edge = port_edges;
+      executed_time      = $realtime;
+      executed_core_time = core_edge_time;
+      ring_executions++;
+    end
+    ring_sel_last = (ring_sel === 1'b1);
+  end
 
   task automatic ring_frame(input logic [47:0] frame_out, output logic [47:0] frame_in);
     @(posedge ring_clk);
@@ -406,6 +452,225 @@ module start_overruns_tb;
   endtask
 
   // ==========================================================================
+  // Port soft reset trials
+  // ==========================================================================
+  bit reset_trial_failed;
+  int reset_fall_min   = 1_000_000;
+  int reset_fall_max   = -1;
+  int reset_rise_min   = 1_000_000;
+  int reset_rise_max   = -1;
+  int reset_excess_min = 1_000_000;
+  int reset_excess_max = -1_000_000;
+
+  task automatic reset_failed(input string reason);
+    reset_trial_failed = 1'b1;
+    $display("%0.1f ns: START OVERRUNS FAIL: %s", $realtime, reason);
+  endtask
+
+  function automatic real wrap(input real value, input real period);
+    return value - period * $floor(value / period);
+  endfunction
+
+  function automatic real clearance(input real offset, input real period);
+    real phase;
+    phase = wrap(offset, period);
+    return (phase < period - phase) ? phase : period - phase;
+  endfunction
+
+  // Port and ring periods are odd multiples of half the core period, so
+  // their edges meet the core edges at two phases half a core period apart.
+  // The leads are measured from the execution edge to the next port and core
+  // edges, and every pair of clocks keeps EDGE_SEPARATION.
+  task automatic reset_alignment(input int index, output real port_lead, output real core_lead);
+    int row;
+    int column;
+    row       = index / 8;
+    column    = index % 8;
+    port_lead = 0.4 + 2.5 * column + 0.35 * row;
+    core_lead = 0.5 + (CORE_PERIOD / 6.0) * ((row + column) % 6) + 0.1 * column;
+    while (clearance(core_lead, CORE_PERIOD / 2.0) < EDGE_SEPARATION ||
+           clearance(port_lead - core_lead, CORE_PERIOD / 2.0) < EDGE_SEPARATION) begin
+      core_lead = wrap(core_lead + 0.3, CORE_PERIOD);
+    end
+  endtask
+
+  // Idle START, then score words back to back with no open buffer while a
+  // CONTROL write sets PORT_RESET. Every word that reaches the core counts
+  // in OVERRUNS, which the port soft reset leaves alone.
+  task automatic run_port_reset_trial(input int trial);
+    logic [31:0] values[];
+    logic [31:0] status;
+    logic [31:0] overruns;
+    logic [31:0] errors;
+    logic [47:0] set_frame;
+    logic [47:0] clear_frame;
+    real         port_lead;
+    real         core_lead;
+    real         port_seen;
+    real         core_seen;
+    realtime     execution;
+    longint      set_edge;
+    longint      expected_edge;
+    int          lead_words;
+    int          executions;
+    int          fall_seen;
+    int          fall_edge;
+    int          rise_seen;
+    int          words_before;
+    int          words_early;
+    int          words_late;
+    int          excess;
+    string       name;
+
+    trials++;
+    reset_trial_failed = 1'b0;
+    name        = $sformatf("port reset trial %0d", trial);
+    set_frame   = write_frame(REG_CONTROL, CONTROL_PORT_RESET);
+    clear_frame = write_frame(REG_CONTROL, 32'h0);
+    lead_words  = 6 + (trial % 5);
+    reset_alignment(trial - 1, port_lead, core_lead);
+
+    // Idle START, errors cleared, OVERRUNS noted
+    wait_bus_empty(name);
+    queue_word(TAG_CMD, START_WORD);
+    wait_bus_empty(name);
+    wait_idle(name, status);
+    ring_chain('{write_frame(REG_ERRORS, ERRORS_ALL), read_frame(REG_OVERRUNS), read_frame(REG_ERRORS)}, values);
+    if (values[1] !== 32'h0 || values[2] !== 32'h0) begin
+      reset_failed($sformatf("%s: after START and the clear, OVERRUNS %0d and ERRORS 0x%02h, expected 0 and 0x00",
+                             name, values[1], values[2]));
+    end
+
+    // Ring edges moved to port_lead before a port edge
+    @(posedge ring_clk);
+    ring_delay = wrap(PORT_FIRST - port_lead - $realtime, PORT_PERIOD);
+    repeat (2) @(posedge ring_clk);
+
+    // The frame starts at the next ring edge and executes 50 ring periods
+    // after this one, so the core clock is moved to core_lead after that
+    execution     = $realtime + 50 * RING_PERIOD;
+    core_delay    = wrap(execution + core_lead - core_edge_time, CORE_PERIOD);
+    expected_edge = longint'($floor((execution - PORT_FIRST) / PORT_PERIOD)) + 1;
+    executions    = ring_executions;
+
+    // Port reset set under a stream of score words
+    fork
+      ring_chain('{set_frame}, values);
+      begin
+        while (port_edges < expected_edge - lead_words - 1) begin
+          @(posedge port_clk);
+        end
+        taken_edge.delete();
+        for (int word = 0; word < lead_words + RESET_EDGE_LIMIT; word++) begin
+          queue_word(TAG_SCORE, {16'(2 * word + 1), 16'(2 * word)});
+        end
+
+        wait (ring_executions > executions);
+        if (executed_frame !== set_frame || executed_port_edge != expected_edge) begin
+          stop($sformatf("%s: ring executed %h after port edge %0d, expected %h after port edge %0d", name,
+                         executed_frame, executed_port_edge, set_frame, expected_edge));
+        end
+        set_edge  = executed_port_edge;
+        port_seen = PORT_FIRST + PORT_PERIOD * real'(set_edge) - executed_time;
+        core_seen = executed_core_time + CORE_PERIOD - executed_time;
+
+        // Words stop at the first edge that finds in_ready low, and in_ready
+        // fell at the edge before it
+        fall_seen = 0;
+        do begin
+          @(posedge port_clk);
+          fall_seen++;
+        end while (in_ready_sampled === 1'b1 && fall_seen < RESET_EDGE_LIMIT);
+        script_queue.delete();
+        bus_holds_word = 1'b0;
+      end
+    join
+
+    if (in_ready_sampled === 1'b1) begin
+      stop($sformatf("%s: in_ready still high %0d port edges after the write that sets PORT_RESET", name,
+                     fall_seen));
+    end
+    fall_edge = fall_seen - 1;
+    if (fall_edge != RESET_FALL_EDGE) begin
+      reset_failed($sformatf("%s: in_ready fell at port edge %0d after the execution edge, expected %0d", name,
+                             fall_edge, RESET_FALL_EDGE));
+    end
+
+    // Words by the port edge that took them, against the execution edge
+    words_before = 0;
+    words_early  = 0;
+    words_late   = 0;
+    foreach (taken_edge[index]) begin
+      if (taken_edge[index] <= set_edge) begin
+        words_before++;
+      end else if (taken_edge[index] <= set_edge + 2) begin
+        words_early++;
+      end else begin
+        words_late++;
+      end
+      if (index > 0 && taken_edge[index] != taken_edge[index - 1] + 1) begin
+        reset_failed($sformatf("%s: score word %0d taken %0d port edges after the word before it", name, index,
+                               taken_edge[index] - taken_edge[index - 1]));
+      end
+    end
+
+    // Port reset cleared, in_ready back
+    executions = ring_executions;
+    fork
+      ring_chain('{clear_frame}, values);
+      begin
+        wait (ring_executions > executions);
+        if (executed_frame !== clear_frame) begin
+          stop($sformatf("%s: ring executed %h, expected %h", name, executed_frame, clear_frame));
+        end
+        // Counted to the first edge that finds in_ready high
+        rise_seen = 0;
+        do begin
+          @(posedge port_clk);
+          rise_seen++;
+        end while (in_ready_sampled !== 1'b1 && rise_seen < RESET_EDGE_LIMIT);
+      end
+    join
+    if (in_ready_sampled !== 1'b1) begin
+      stop($sformatf("%s: in_ready still low %0d port edges after the write that clears PORT_RESET", name,
+                     rise_seen));
+    end
+    if (rise_seen > RESET_RISE_EDGES) begin
+      reset_failed($sformatf("%s: in_ready first seen high at port edge %0d after the execution edge, at most %0d",
+                             name, rise_seen, RESET_RISE_EDGES));
+    end
+
+    // Counters
+    ring_chain('{read_frame(REG_OVERRUNS), read_frame(REG_ERRORS)}, values);
+    overruns = values[0];
+    errors   = values[1];
+    $display("%0.1f ns: %s", $realtime,
+             $sformatf({"%s: execution edge %0.2f ns before a port edge and %0.2f ns before a core edge, ",
+                        "B %0d, A %0d, later %0d, OVERRUNS %0d, ERRORS 0x%02h, ",
+                        "in_ready fell at port edge %0d, seen high at port edge %0d after the clear"},
+                       name, port_seen, core_seen, words_before, words_early, words_late, overruns,
+                       errors, fall_edge, rise_seen));
+    if (overruns < 32'(words_before) || overruns > 32'(words_before + words_early)) begin
+      reset_failed($sformatf("%s: OVERRUNS %0d, expected %0d to %0d (B %0d, A %0d, later %0d)", name, overruns,
+                             words_before, words_before + words_early, words_before, words_early, words_late));
+    end
+    if (errors !== ERRORS_OVERRUN) begin
+      reset_failed($sformatf("%s: ERRORS 0x%02h, expected 0x%02h", name, errors, ERRORS_OVERRUN));
+    end
+
+    if (reset_trial_failed) begin
+      failed_trials++;
+    end
+    reset_fall_min   = (fall_edge < reset_fall_min) ? fall_edge : reset_fall_min;
+    reset_fall_max   = (fall_edge > reset_fall_max) ? fall_edge : reset_fall_max;
+    reset_rise_min   = (rise_seen < reset_rise_min) ? rise_seen : reset_rise_min;
+    reset_rise_max   = (rise_seen > reset_rise_max) ? rise_seen : reset_rise_max;
+    excess           = int'(overruns) - words_before;
+    reset_excess_min = (excess < reset_excess_min) ? excess : reset_excess_min;
+    reset_excess_max = (excess > reset_excess_max) ? excess : reset_excess_max;
+  endtask
+
+  // ==========================================================================
   // Sequence
   // ==========================================================================
   int word_counts[] = '{1, 2, 3, 4, 9, 20};
@@ -416,8 +681,10 @@ module start_overruns_tb;
     logic [31:0] errors;
     logic [31:0] values[];
     realtime     released;
+    bit          port_reset_mode;
 
     void'($value$plusargs("expect_offset=%d", expect_offset));
+    port_reset_mode = $test$plusargs("port_reset");
     $display("start_overruns: HIST_BINS %0d, core %0.1f ns, port %0.1f ns, ring %0.1f ns", `HIST_BINS,
              CORE_PERIOD, PORT_PERIOD, RING_PERIOD);
 
@@ -459,17 +726,28 @@ module start_overruns_tb;
     end
 
     // Trials
-    foreach (word_counts[index]) begin
-      for (int gap = 0; gap < 8; gap++) begin
-        for (int align = 0; align < 4; align++) begin
-          run_trial(word_counts[index], gap, align);
+    if (port_reset_mode) begin
+      for (int trial = 1; trial <= RESET_TRIALS; trial++) begin
+        run_port_reset_trial(trial);
+      end
+      $display("start_overruns: port_reset_words: %s",
+               $sformatf({"%0d trials, %0d failed, in_ready fall edge min/max %0d/%0d (expected %0d), ",
+                          "rise edges min/max %0d/%0d (at most %0d), OVERRUNS - B in [%0d,%0d]"},
+                         trials, failed_trials, reset_fall_min, reset_fall_max, RESET_FALL_EDGE, reset_rise_min,
+                         reset_rise_max, RESET_RISE_EDGES, reset_excess_min, reset_excess_max));
+    end else begin
+      foreach (word_counts[index]) begin
+        for (int gap = 0; gap < 8; gap++) begin
+          for (int align = 0; align < 4; align++) begin
+            run_trial(word_counts[index], gap, align);
+          end
         end
       end
-    end
 
-    for (int gap = 0; gap < 8; gap++) begin
-      $display("start_overruns: %0d idle port cycles after START: %0d of %0d trials failed", gap,
-               gap_failures[gap], gap_trials[gap]);
+      for (int gap = 0; gap < 8; gap++) begin
+        $display("start_overruns: %0d idle port cycles after START: %0d of %0d trials failed", gap,
+                 gap_failures[gap], gap_trials[gap]);
+      end
     end
     $display("start_overruns: %0d trials, %0d failed, %0d other checks failed, %0d state and %0d line requests",
              trials, failed_trials, failures, state_requests, line_requests);
