@@ -269,6 +269,7 @@ Revision  ID          Release   Part
 0x01      0xCA0C0001  1.0-1.3   first layer set, 115 MHz and 125 MHz parts
 0x02      0xCA0C0002  1.4       revision 0x02 of the 125 MHz base, by metal alone
 0x10      0xCA0C0010  1.5       revision B, the first all-layer revision
+0x20      0xCA0C0020  1.6       revision C, the second all-layer revision
 ========  ==========  ========  ==================================================
 
 Counters and status
@@ -357,7 +358,8 @@ IRQ_ENABLE and irq
 
 ``irq`` is the OR of the pending sources that are enabled, registered in the
 ring domain. It follows a change of the sources within three ``ring_clk``
-periods. The sources are given in the following table.
+periods, and within three ``ring_clk`` periods of the ``ring_clk`` edge that
+executes a write of ``STATUS``, ``ERRORS`` or ``IRQ_ENABLE``. The sources are given in the following table.
 
 ====  ===========================================
 Bit   Source
@@ -426,8 +428,9 @@ Bit     Meaning
 26      ``u_hash1_hi`` failed
 ======  ============================================================================
 
-March C- takes one core cycle for each of its 10 x 512 operations, and the
-state-cache clear after it 512 more. ``in_ready`` therefore rises between 5,632
+``in_ready`` falls within six ``port_clk`` edges of the ``ring_clk`` edge that
+executes the start. March C- takes one core cycle for each of its 10 x 512
+operations, and the state-cache clear after it 512 more. ``in_ready`` therefore rises between 5,632
 and 5,696 core cycles after the ``ring_clk`` edge that executes the start, the
 margin covering the handshake, the synchronizers and the pipeline. The last
 element leaves every word of every macro at 0, so a lattice record read through
@@ -489,11 +492,15 @@ in the following table, or the order is stated to be free.
      - No word is taken, because ``in_ready`` is low.
    * - Bus transfers between the ring write that sets a soft reset and the
        fall of ``in_ready``
-     - The words are taken. A soft reset discards every inbound word that the
-       core has not yet taken, and fill words among them count against the
-       owed words. ``in_ready`` falls at the third ``port_clk`` edge after the
-       ``ring_clk`` edge that executes the write, before any domain behind the
-       port enters reset.
+     - The words are taken. In a port soft reset, a score word or command
+       taken before the ``ring_clk`` edge that executes the write reaches the
+       core, one taken at the first or second ``port_clk`` edge after it may
+       reach the core or be discarded, and later ones are discarded. Fill
+       words still in the fill FIFO are discarded. A core soft reset discards
+       every inbound word that the core has not yet taken. Discarded fill
+       words count against the owed words. ``in_ready`` falls at the third
+       ``port_clk`` edge after the ``ring_clk`` edge that executes the write,
+       before any domain behind the port enters reset.
    * - Fill words owed when a soft reset starts
      - Taken from the bus after the reset and discarded. Requests not yet sent
        are dropped and issued again when still needed.

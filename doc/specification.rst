@@ -531,7 +531,9 @@ core                   ring                acknowledge and read data of that han
 core                   ring                pending interrupt sources, core in reset, synchronizer
 port                   core                unexpected fill word event, toggle and synchronizer
 ring                   port                soft reset bits, synchronizer
-port                   core, port          reset grants, through the reset synchronizers
+port                   core, port          core reset grant, through the reset synchronizers
+port                   core                port reset grant, synchronizer, then with the grant
+                                           through the FIFO reset synchronizers
 =====================  ==================  =====================================================
 
 Each crossing is bounded by a maximum delay of one period of the faster clock
@@ -597,16 +599,22 @@ The soft reset bits are brought into the port domain by a two-flop
 synchronizer. At the ``port_clk`` edge after a set bit leaves the
 synchronizer, ``in_ready`` and ``req_strobe`` are driven low, and a
 port-domain register grants the resets. Either bit grants the port-domain
-reset and the FIFO resets, and bit 0 also grants the core reset. The grants
-assert through the reset synchronizers of their domains like ``rst_n``, and
-release through them when the bit is cleared. A port therefore never takes a
-transfer while the logic behind it is in reset.
+reset and the FIFO resets, and bit 0 also grants the core reset. The core
+reset grant asserts through the core reset synchronizer like ``rst_n``. The
+port reset grant is brought into ``core_clk`` by a two-flop synchronizer.
+While its copy is set, the inbound port shows the core no FIFO word and no
+unexpected fill, stops the FIFO reads and shows the flush, and the
+port-domain and FIFO resets assert only once both the grant and its copy are
+set. Every core register therefore sees the port soft reset at one
+``core_clk`` edge. The grants release through the reset synchronizers when
+the bit is cleared. A port therefore never takes a transfer while the logic
+behind it is in reset.
 
 ``in_ready`` falls at the third ``port_clk`` edge after the ``ring_clk`` edge
-that executes the ``CONTROL`` write, and the resets assert just after that
-edge. A soft reset discards every inbound word that the core has not yet
-taken, including the words taken from the bus before ``in_ready`` falls, and
-fill words among them count against the owed fill words. The registers that
+that executes the ``CONTROL`` write. The core reset asserts just after that
+edge, and the port-domain and FIFO resets at the second or third ``core_clk``
+edge after it. A soft reset discards every inbound word that the core has not
+taken by then, and fill words among them count against the owed fill words. The registers that
 face the bus (``in_ready``, the capture register, the request outputs and the
 owed count) are reset by ``rst_n`` alone. A soft reset needs ``port_clk``
 running.
@@ -653,7 +661,11 @@ domain are out of reset and the core has cleared the state cache. The clear is a
 write pass over all 512 entries (4.45 us), run after each core reset. After
 ``rst_n`` rises, ``in_ready`` therefore rises after about 4.6 us and not later
 than 5 us. After a port soft reset alone no clear is needed, and ``in_ready``
-rises within four ``port_clk`` cycles of the port domain's release. The ring
+rises within four ``port_clk`` cycles of the port domain's release. Counted
+from the ``ring_clk`` edge that executes the write, ``in_ready`` rises within
+nine ``port_clk`` edges of the write that clears ``PORT_RESET``, and after
+the 512-cycle clear but within 5 us of the write that clears
+``CORE_RESET``. The ring
 domain acts on a frame only if ``ring_sel`` was low on a rising edge after its
 release, so a frame already being shifted when the reset ends is ignored.
 
@@ -889,8 +901,8 @@ finds the nearest spare of a kind from the names alone.
 Revision ties
 -------------
 
-The low byte of ``ID`` is the revision number, 0x01 on release 1.3 and 0x02
-on revision 0x02 of release 1.4. Each of
+The low byte of ``ID`` is the revision number, 0x01 on release 1.3, 0x02
+on revision 0x02 of release 1.4, 0x10 on revision B and 0x20 on revision C. Each of
 its eight bits comes from a pair of a tie-high and a tie-low cell, both kept,
 and the bit's net is on the cell that gives 0x01. The layout places the eight
 pairs side by side in a block of two rows near the logic that reads them and
@@ -1170,6 +1182,29 @@ revision bit         the bit's net moves to the other cell of its pair
 
 The checks of a fix are those of the base's metal-only fixes above.
 
+Revision C
+----------
+
+Revision C is the second all-layer revision of the 125 MHz part, with the
+revision number 0x20. It is laid out afresh from the synthesis of revision
+B's RTL with two fixes, and keeps revision B's layout settings and spare
+scheme. The fixes are listed in the following table.
+
+======================  ==============================================================
+Part                    Revision C
+======================  ==============================================================
+event counters          cleared in the core cycle in which the core takes START,
+                        unless a BIST start accepted in that cycle or the one
+                        before drops the START, so score words taken right after
+                        START count in ``OVERRUNS``
+port soft reset         reaches the core-side FIFO logic and the flush at a
+                        ``core_clk`` edge, through a synchronizer of the grant
+                        (section Soft resets)
+``rst_n`` in the scan   removal and hold timed at every register in shift and
+modes                   capture against the tester's budget (section Timing
+                        budgets)
+======================  ==============================================================
+
 Clock trees
 ===========
 
@@ -1257,6 +1292,8 @@ S4 compare loop                               core_clk  one cycle through bypass
 ``ring_dout``, ``irq``                        ring_clk  output delay 0 ns minimum, 40 ns maximum
 crossings                                     both      one period of the faster clock
 shift and capture                             core_clk  50 ns, setup uncertainty 1.5 ns
+``rst_n`` in shift and capture                core_clk  input delay 2 ns minimum, 10 ns maximum, removal
+                                                        timed at every register (revision C)
 ============================================  ========  ================================================
 
 The 12 ns from the ``port_clk`` pad to an output pin is planned as up to 2.5 ns
