@@ -12,15 +12,17 @@ patches.
    logic         pass_begin;
    logic         pass_end;
  
-@@ -645,6 +646,7 @@
-     .ev_overrun_word  (ev_overrun_word),
-     .ev_lat_drop      (ev_seq_lat_drop),
-     .start_pulse      (start_pulse),
-+    .start_take       (start_take),
-     .pass_begin       (pass_begin),
-     .pass_end         (pass_end),
-     .bist_start       (bist_start),
-@@ -728,6 +730,7 @@
+@@ -706,6 +707,9 @@
+   // Register ring
+   // ==========================================================================
+ 
++  // START taken by the idle sequencer, which accepts it
++  assign start_take = cmd_valid && cmd_ready && cmd_is_cmd && (cmd_data[31:28] == 4'd1) && !busy;
++
+   reg_ring u_reg_ring (
+     .ring_clk            (ring_clk_int),
+     .ring_rst_n          (ring_rst_n),
+@@ -728,6 +732,7 @@
      .best_score          (best_score),
      .cutoff_bin          (cutoff_bin),
      .start_pulse         (start_pulse),
@@ -28,24 +30,6 @@ patches.
      .pass_begin          (pass_begin),
      .pass_end            (pass_end),
      .ev_arc              (ev_arc),
---- a/rtl/frame_seq.sv
-+++ b/rtl/frame_seq.sv
-@@ -116,6 +116,7 @@
-   output logic         ev_overrun_word,
-   output logic         ev_lat_drop,
-   output logic         start_pulse,
-+  output logic         start_take,
-   output logic         pass_begin,
-   output logic         pass_end,
- 
-@@ -557,6 +558,7 @@
-   assign lattice_reset    = (state == S_START_CLEAR) || (state == S_BIST_CLEAR);
-   assign invalidate       = (state == S_BIST_CLEAR);
-   assign start_pulse      = (state == S_START_CLEAR);
-+  assign start_take       = take_start && seq_idle;
-   assign start_insert     = (state == S_START_INSERT);
-   assign scan_start       = (state == S_FRAME_BEGIN) || (state == S_EPS_SCAN);
-   assign pass_begin       = (state == S_FRAME_BEGIN);
 --- a/rtl/reg_ring.sv
 +++ b/rtl/reg_ring.sv
 @@ -36,6 +36,7 @@

@@ -76,6 +76,7 @@ says    = "port_reset_check: FAIL"
 
 [[fault]]
 patch   = "eco/faults/revc_reset_hold_cut.patch"
+needs   = ["build/revc/flow/6_final_db.odb", "build/revc/flow/6_final.spef"]
 command = "make revc-reset-removal"
 says    = "reset_removal: FAIL"
 
