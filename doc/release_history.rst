@@ -1,5 +1,5 @@
 .. ============================================================================
-.. release_history.rst - releases 1.0 to 1.4 of Cachalot-WFST
+.. release_history.rst - releases 1.0 to 1.5 of Cachalot-WFST
 .. ============================================================================
 
 =============================
@@ -9,14 +9,41 @@ Cachalot-WFST Release History
 .. sectnum::
    :suffix: .
 
-Releases 1.0 to 1.4
+Releases 1.0 to 1.5
 ===================
 
 Releases 1.0 and 1.1 run the core at 115 MHz. Release 1.2 adds a speed grade
-at 125 MHz, release 1.3 a spare-cell base of that grade and release 1.4 the
-base's revision 0x02, with about 33,700 to 34,200 logic cells and eleven SRAM
+at 125 MHz, release 1.3 a spare-cell base of that grade, release 1.4 the
+base's revision 0x02 and release 1.5 revision B, with about 33,700 to 34,200 logic cells and eleven SRAM
 macros inside an 83-pad ring. The errata of releases 1.0 to 1.3 and their host
 workarounds are in the Cachalot-WFST Integration Notes, section Errata.
+
+Release 1.5
+-----------
+
+Release 1.5 is commit ``e6a60e1``, which adds the records of its release run
+to the build commit ``96966d5``, with the record of its ``--record`` run,
+``a41ba12``, in between. Revision B is an all-layer revision of the 125 MHz
+part, laid out afresh from revision 0x02's RTL, with ``ID`` 0xCA0C0010 and
+208 spare groups whose flops are on the scan chains behind 52 clock gates
+that are off (Cachalot-WFST Specification, section Spare cells of revision
+B). From a clean checkout, ``make signoff SIGNOFF_FLAGS=--record`` rebuilt
+the six layouts of releases 1.0 to 1.5 and all six configurations ended
+**SIGNOFF PASS**, with every own check passing, in 179 minutes and at most
+42.2 GB of memory (run release-1.5, ``runs/release-1.5.rst``).
+
+Its figures in run release-1.5: worst setup +0.578 ns (func, mbist) and
++3.528 ns (shift, capture), worst hold +0.051 ns; core_clk insertion and skew
+3.03 ns and 0.51 ns slow, 1.33 ns and 0.20 ns fast over 7,989 pins;
+virus power 87.4 mW, clock power 11.06 mW; IR drop VDD 0.772%, VSS 0.623%;
+33,793 logic cells and 2,236 spare cells (3.49% of the final logic); nearest
+spare of each kind within 98.5 um and a second within 198.3 um; 98.4% of
+lines and 97.4% of branches, 30 of 30 and 18 of 20 mutants. The kit's extra
+DRC rules gave 0 markers (run extra-drc-15), and every endpoint stayed at or
+above zero with the drawn fill (run fill-timing-05). Releases 1.0 to 1.5
+carry the two defects that revision C fixes (Cachalot-WFST Integration
+Notes, section Errata), and their scan-mode constraints leave ``rst_n``'s
+removal untimed.
 
 Release 1.4
 -----------
