@@ -2,8 +2,7 @@
 # revc.mk - revision C, an all-layer revision of the 125 MHz part
 # ============================================================================
 # Revision C is a new layout from the synthesis of revision B's RTL with its
-# fixes and the revision value 0x20. It keeps revision B's layout settings
-# and spare scheme.
+# fixes and the revision value 0x20. It keeps revision B's spare scheme.
 
 REVC_DIR        := $(BUILD)/revc
 REVC_SRC        := $(REVC_DIR)/src
@@ -14,7 +13,7 @@ REVC_OWN_DIR    := $(REVC_DIR)/own_checks
 REVC_NETLIST    := $(REVC_SYNTH_DIR)/cachalot_chip.v
 REVC_GDS        := $(REVC_FLOW_DIR)/$(GDS_TOP).gds
 REVC_CONFIG     := signoff/cachalot_125mhz_revc.toml
-REVC_SETTINGS   := flow/settings_125mhz_revb.tcl
+REVC_SETTINGS   := flow/settings_125mhz_revc.tcl
 REVC_SDC        := constraints/revc/flow.sdc
 REVC_SCRIPTS    := flow/spare_groups.tcl flow/clock_trunk.tcl
 REVC_PATCHES    := $(REVB_PATCHES) eco/revc_counters.patch eco/revc_port_reset.patch eco/revc_revision.patch \
@@ -53,11 +52,19 @@ $(REVC_SRC)/design.json: $(REVC_STAMPS)/src.sha
 
 REVC_RTL_FILES = $(shell test -f $(REVC_SRC)/design.json && $(PYTHON) -c 'import json;print(" ".join(json.load(open("$(REVC_SRC)/design.json"))["files"]))')
 
-$(REVC_NETLIST): $(REVC_SRC)/design.json $(REVC_STAMPS)/clock.sha $(BUILD)/stamps/sdc.sha $(BUILD)/stamps/synth.sha
+# Synthesis drives the core reset of revision C through an inverter pair,
+# which the reset tree would leave in front of most of its pins, so the pair
+# is taken out of the netlist before layout.
+$(REVC_STAMPS)/netlist_edit.sha: flow/reset_inverter_pairs.py FORCE
+	$(content_stamp)
+
+$(REVC_NETLIST): $(REVC_SRC)/design.json $(REVC_STAMPS)/clock.sha $(BUILD)/stamps/sdc.sha $(BUILD)/stamps/synth.sha \
+                 $(REVC_STAMPS)/netlist_edit.sha
 	@mkdir -p $(REVC_SYNTH_DIR)
 	$(GRADE_ENV) SYNTH_THREADS=$(SYNTH_THREADS) $(SYNTH_CMD) $(REVC_SYNTH_DIR) constraints/func.sdc $(REVC_RTL_FILES) \
 	  > $(REVC_SYNTH_DIR)/synth.log 2>&1 || (tail -40 $(REVC_SYNTH_DIR)/synth.log; exit 1)
 	@grep -i "cells" $(REVC_SYNTH_DIR)/synth.log | tail -3
+	$(PYTHON) flow/reset_inverter_pairs.py $@
 
 # ----------------------------------------------------------------------------
 # Layout stages, by the stages of flow.mk and finish.mk in an inner make

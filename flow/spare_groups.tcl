@@ -519,6 +519,17 @@ proc revision_place_at_readers {} {
       incr cell_x [[$inst getMaster] getWidth]
     }
     lappend report [format "%d: %.1f um from %s" $bit [expr {$cost / $dbu}] [[lindex $readers 0] getName]]
+
+    # The incremental placement that follows can pull a reader away from its
+    # fixed pair, so the readers are held where they stand until the
+    # detailed placement frees every FIRM cell.
+    if {[flow_setting revision_readers_held 0]} {
+      foreach reader $readers {
+        if {[$reader getPlacementStatus] eq "PLACED"} {
+          $reader setPlacementStatus FIRM
+        }
+      }
+    }
   }
   puts "revision: tie pairs at their readers, bit [join $report {, bit }]"
 }
