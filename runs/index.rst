@@ -457,7 +457,8 @@ those of revision B as run release-1.5 wrote them).
      - 9d73c4f
      - revision C's first layout: whole sign-off passed but faults (the
        frame-count test's port list, a fault's missing database) and the
-       record; the tests of the three fixes pass, and fail on revision B
+       record; reset report failed (core reset behind an inverter pair); the
+       tests of the three fixes pass, and fail on revision B
      - +0.426 (8.0 ns)
      - 0
      - +0.078

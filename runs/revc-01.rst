@@ -1,6 +1,6 @@
-=================================================================
-revc-01 - revision C's first layout and sign-off, two faults open
-=================================================================
+=========================================================================
+revc-01 - revision C's first layout: two faults and the reset report open
+=========================================================================
 
 1. Change
 =========
@@ -51,10 +51,26 @@ failed in the own checks for the same reason. The sign-off's copies of the
 project leave out built files over 1 MB, so the reset removal check found no
 final database there. Commit ``10373f1`` decodes START's take in the core
 instead, leaving the sequencer's ports as they were, and names the database
-and parasitics under the fault's ``needs``. The other own checks passed:
-floorplan, spare clocks in the four modes, the OVERRUNS test (HIST_BINS 32
-and 128, and the +port_reset run), the port reset check and the reset
-removal check, each of the last three also failing on revision B.
+and parasitics under the fault's ``needs``.
+
+The reset report failed too, which this run's first reading missed:
+
+.. code-block:: text
+
+   error: func: 3564 reset pins on no tree, first u_core.score0_capture_q$_DFF_PN0_/RESET_B
+   error: func: core slow: no timed path to its reset pins
+   reset report: FAIL
+
+Synthesis had driven the core reset from its synchronizer's multiplexer
+through two inverters in series, and the reset tree, which takes out
+buffers only, was built over the 215 pins ahead of the pair; the other 3,564
+hung on the repaired net behind it. Run revc-02 takes the pair out. The
+failed reset report stopped ``make revc-own-checks`` before its spare check,
+which did not run. The other own checks passed: floorplan, scan shift, reset
+X, clock check, IR hot spots, spare clocks in the four modes, the OVERRUNS test
+(HIST_BINS 32 and 128, and the +port_reset run), the port reset check and
+the reset removal check, each of the last three also failing on revision
+B.
 
 The worst slack of each check type is given in the following table (ns,
 from the sign-off's timing tables).
