@@ -8,10 +8,11 @@ is named; hold is the worst hold slack over both corners. A dash marks a
 figure that the stage does not give. Each run has a record of the same name
 in this folder, but eco-record, which ``eco-01.rst`` describes.
 ``signoff.csv`` holds the figures that the sign-off's ``--record`` wrote for
-its check ``record``, for all six configurations (the rows of 1.0, 1.1 and
-the grade as run release-1.2 wrote them, those of the base as run
-release-1.3 wrote them, those of rev2 as run release-1.4 wrote them, and
-those of revision B as run release-1.5 wrote them).
+its check ``record``, for all seven configurations (the rows of 1.0, 1.1
+and the grade as run release-1.2 wrote them, those of the base as run
+release-1.3 wrote them, those of rev2 as run release-1.4 wrote them, those
+of revision B as run release-1.5 wrote them, and those of revision C as run
+release-1.6 wrote them).
 
 .. list-table::
    :header-rows: 1
@@ -465,3 +466,44 @@ those of revision B as run release-1.5 wrote them).
      - -
      - 0
      - 4,000 reset pins with a removal check in shift and capture
+   * - revc-02
+     - 10373f1 to 8a1e76b
+     - revision C with the core reset's inverter pair taken out and the
+       revision tie readers held: own checks pass; revision B's DEF
+       rebuilt unchanged
+     - +0.446 (flow, 8.0 ns)
+     - 0
+     - +0.078
+     - -
+     - 0
+     - pairs within 4.8 um of their readers
+   * - release-1.6
+     - d9d61ac (record 6715ae7, pending fb121e6)
+     - clean make revc-signoff, SIGNOFF PASS with every own check, 67 min,
+       peak 15.41 GB; revision C --release
+     - +0.463 (8.0 ns)
+     - 0
+     - +0.060
+     - -
+     - 0
+     - clock power 14.08 mW, over the 12.75 mW target
+   * - fill-timing-06
+     - fb121e6
+     - drawn fill on every endpoint of revision C, every mode at both
+       corners
+     - +0.416 (func, drawn fill)
+     - -
+     - +0.103 (fast, drawn fill)
+     - -
+     - -
+     - 170.7 pF of fill on 54,999 nets
+   * - extra-drc-16
+     - fb121e6
+     - the kit's extra DRC rules on revision C's GDS; not finished at the
+       release commit
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
