@@ -499,11 +499,10 @@ release-1.6 wrote them).
      - 170.7 pF of fill on 54,999 nets
    * - extra-drc-16
      - fb121e6
-     - the kit's extra DRC rules on revision C's GDS; not finished at the
-       release commit
+     - the kit's extra DRC rules on revision C's GDS, 79 min
      - -
      - -
      - -
      - -
-     - -
+     - 0
      - -

@@ -36,8 +36,9 @@ Command                                                                    Resul
                                                                            zero (run fill-timing-06)
 ``make revc-map``                                                          map and picture                 1 min
 ``signoff run signoff/cachalot_125mhz_revc.toml --release -j 6``           PASS, 31 checks                 49 min
-``make revc-extra-drc SIGNOFF_JOBS=4``                                     not finished at the release      -
-                                                                           commit (run extra-drc-16)
+``make revc-extra-drc SIGNOFF_JOBS=4``                                     0 markers, 863 rules, after     79 min
+                                                                           the release commit (run
+                                                                           extra-drc-16)
 =========================================================================  ==============================  =======
 
 ``make revc-signoff`` started at 01:23:00 and built revision C to the GDS
