@@ -617,7 +617,9 @@ edge after it. A soft reset discards every inbound word that the core has not
 taken by then, and fill words among them count against the owed fill words. The registers that
 face the bus (``in_ready``, the capture register, the request outputs and the
 owed count) are reset by ``rst_n`` alone. A soft reset needs ``port_clk``
-running.
+running, and ``core_clk`` running for at least three of its cycles after
+``in_ready`` falls, because the port-domain and FIFO resets assert at
+``core_clk`` edges.
 
 The ring domain has no soft reset and is reset only by ``rst_n``.
 
