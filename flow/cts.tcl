@@ -113,8 +113,11 @@ set tree_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 # A speed grade clocks the SRAMs earlier than the registers. Their read paths
 # bind, and their address and data inputs have the time to give. The tree
 # builder realizes the pins' latency as skew when the tool settings ask it to.
+# With the setting sram_clock_taps the pins are hung on the built tree instead
+# (flow/sram_clock_taps.tcl), which costs the rest of the tree nothing.
 set sram_clock_advance [flow_setting sram_clock_advance_ns 0.0]
-if {$sram_clock_advance > 0} {
+set sram_clock_taps    [flow_setting sram_clock_taps 0]
+if {$sram_clock_advance > 0 && !$sram_clock_taps} {
   set sram_cells [get_cells -hierarchical -filter "ref_name =~ RM_IHPSG13_*"]
   set sram_clock_pins [get_pins -of_objects $sram_cells -filter "direction == input && name =~ *_CLK"]
   set_clock_latency [expr {-$sram_clock_advance}] $sram_clock_pins
@@ -135,6 +138,11 @@ clock_tree_synthesis -sink_clustering_size $leaf_size {*}$tool_args {*}$leaf_arg
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 estimate_parasitics -placement
+if {$sram_clock_advance > 0 && $sram_clock_taps} {
+  source $flow_dir/sram_clock_taps.tcl
+  sram_clock_taps $tap_net $sram_clock_advance [flow_setting sram_clock_tap_reach_um 150.0] \
+    $build_dir/4_cts_sram_taps.rpt
+}
 report_core_clock $build_dir/4_cts_tree.clock
 report_corner_timing $build_dir/4_cts_tree.timing
 

@@ -20,7 +20,7 @@ gds:   $(FLOW_DIR)/$(GDS_TOP).gds
 # ----------------------------------------------------------------------------
 # Content stamps of the stages' scripts
 # ----------------------------------------------------------------------------
-$(FLOW_STAMPS)/cts.sha: flow/cts.tcl flow/clock_trunk.tcl $(FINISH_COMMON) FORCE
+$(FLOW_STAMPS)/cts.sha: flow/cts.tcl flow/clock_trunk.tcl flow/sram_clock_taps.tcl $(FINISH_COMMON) FORCE
 	$(content_stamp)
 
 $(FLOW_STAMPS)/route.sha: flow/route.tcl $(FINISH_COMMON) FORCE
