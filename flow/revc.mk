@@ -2,7 +2,9 @@
 # revc.mk - revision C, an all-layer revision of the 125 MHz part
 # ============================================================================
 # Revision C is a new layout from the synthesis of revision B's RTL with its
-# fixes and the revision value 0x20. It keeps revision B's spare scheme.
+# fixes. It keeps revision B's spare scheme. This is its second layout, the
+# third all-layer revision (0x30), whose tree stage hangs the SRAM clock pins
+# on the built tree; the first (0x20, release 1.6) builds at commit 9d7498b.
 
 REVC_DIR        := $(BUILD)/revc
 REVC_SRC        := $(REVC_DIR)/src
@@ -17,7 +19,8 @@ REVC_SETTINGS   := flow/settings_125mhz_revc.tcl
 REVC_SDC        := constraints/revc/flow.sdc
 REVC_SCRIPTS    := flow/spare_groups.tcl flow/clock_trunk.tcl
 REVC_PATCHES    := $(REVB_PATCHES) eco/revc_counters.patch eco/revc_port_reset.patch eco/revc_revision.patch \
-                   eco/revc_id.patch
+                   eco/revc_layout2_revision.patch \
+                   eco/revc_id.patch eco/revc_layout2_id.patch
 
 .PHONY: revc-src revc-synth revc-place revc-flow-checks revc-equiv revc-early revc-check-floorplan \
         revc-check revc-spare-clocks revc-layout revc-gds revc-bench revc-mutants revc-coverage \
@@ -263,6 +266,37 @@ revc-reset-removal:
 	exit $$status
 
 # ----------------------------------------------------------------------------
+# Clock power over the virus window against the Specification's target
+# ----------------------------------------------------------------------------
+# Specification, section Spare clock gates: at most 12.75 mW with every spare
+# gate off. The check reads the sign-off's power analysis of the final layout
+# as it stands: that of REVC_POWER_REPORT where a sign-off run has made one,
+# else that of a power-only run of its own. It never rebuilds the layout.
+REVC_CLOCK_POWER_LIMIT_MW := 12.75
+REVC_POWER_DIR            := $(BUILD)/signoff/revc_power
+REVC_POWER_REPORT         ?=
+
+revc-clock-power:
+	@report="$(REVC_POWER_REPORT)"; \
+	if [ -z "$$report" ]; then \
+	  test -f $(REVC_FLOW_DIR)/6_final_db.odb || { echo "clock_power: FAIL: revision C's final layout is missing"; exit 1; }; \
+	  mkdir -p $(BUILD)/signoff; \
+	  $(SIGNOFF_EXE) run $(REVC_CONFIG) -j $(SIGNOFF_JOBS) --only power --out $(REVC_POWER_DIR) \
+	    > $(REVC_POWER_DIR).log 2>&1; \
+	  grep -E "^(PASS|FAIL)  *power" $(REVC_POWER_DIR).log; \
+	  report=$(REVC_POWER_DIR)/report.json; \
+	fi; \
+	status=0; \
+	$(PYTHON) flow/clock_power_check.py --report $$report --limit-mw $(REVC_CLOCK_POWER_LIMIT_MW) || status=1; \
+	if [ $$status -eq 0 ]; then \
+	  CLOCK_POWER_REPORT=$$report CLOCK_POWER_LIMIT_MW=$(REVC_CLOCK_POWER_LIMIT_MW) PYTHON=$(PYTHON) \
+	    tests/clock_power_check_bad.sh || status=1; \
+	fi; \
+	exit $$status
+
+.PHONY: revc-clock-power
+
+# ----------------------------------------------------------------------------
 # Sign-off of revision C and its own checks
 # ----------------------------------------------------------------------------
 # As make signoff does for each layout, the project's own checks all run even
@@ -276,5 +310,6 @@ revc-signoff:
 	$(call SIGNOFF_RUN,$(REVC_CONFIG),cachalot_125mhz_revc) || status=1; \
 	grep -E "^(FAIL|OPEN)|SIGNOFF" $(BUILD)/signoff/cachalot_125mhz_revc.log | sed "s/^/cachalot_125mhz_revc: /"; \
 	$(MAKE) -k revc-own-checks revc-check-floorplan revc-spare-clocks revc-frame-count revc-start-overruns \
-	  revc-port-reset-check revc-reset-removal || status=1; \
+	  revc-port-reset-check revc-reset-removal revc-clock-power \
+	  REVC_POWER_REPORT=$(BUILD)/signoff/cachalot_125mhz_revc/report.json || status=1; \
 	exit $$status

@@ -3,8 +3,9 @@
 # ============================================================================
 
 # Revision B's settings, with the readers of the revision ties held beside
-# their pairs until the detailed placement. Each entry replaces release
-# 1.0's default in the stage that reads it.
+# their pairs until the detailed placement, and the SRAM clock pins hung on
+# the built tree. Each entry replaces release 1.0's default in the stage that
+# reads it.
 
 # All stages: repairs timed on signal wires of 1.6 times the capacitance
 dict set ::flow_settings repair_wire_cap_scale     1.6
@@ -29,9 +30,12 @@ dict set ::flow_settings reset_tree                1
 dict set ::flow_settings revision_pairs_at_readers 1
 dict set ::flow_settings revision_readers_held     1
 
-# Clock tree: SRAM clock pins ahead of the registers, and leaf clusters
+# Clock tree: SRAM clock pins ahead of the registers, hung on the built tree
+# within 150 um of each pin rather than built as skew, and leaf clusters
 # driven by drive 2 buffers, for clock power
 dict set ::flow_settings sram_clock_advance_ns     0.20
+dict set ::flow_settings sram_clock_taps           1
+dict set ::flow_settings sram_clock_tap_reach_um   150.0
 dict set ::flow_settings cts_leaf_buffer           sg13g2_buf_2
 
 # GDS: fill kept clear of the functional setup paths under 1.0 ns

@@ -5,9 +5,9 @@
 include = "signoff/cachalot_125mhz.limits.toml"
 design  = "$revc_src/design.json"
 
-# The sources are revision B's with its fixes, the revision ties at 0x20 and
-# the bench's ID to match, copied into the build folder with core_clk at
-# 8.0 ns.
+# The sources are revision B's with its fixes, the revision ties at 0x30 of
+# revision C's second layout and the bench's ID to match, copied into the
+# build folder with core_clk at 8.0 ns.
 [vars]
 revc_src = "build/revc/src"
 
@@ -51,7 +51,7 @@ build   = "make revc-src"
 command = "make revc-frame-count"
 says    = "frame_count: FAIL"
 
-# The revision ties give 0x21 in place of 0x20, which the ID read of every
+# The revision ties give 0x31 in place of 0x30, which the ID read of every
 # bench run must catch.
 [[fault]]
 patch = "eco/faults/revc_revision_value.patch"
@@ -79,6 +79,17 @@ patch   = "eco/faults/revc_reset_hold_cut.patch"
 needs   = ["build/revc/flow/6_final_db.odb", "build/revc/flow/6_final.spef"]
 command = "make revc-reset-removal"
 says    = "reset_removal: FAIL"
+
+# Release 1.6's layout of revision C, rebuilt in the copy from its revision
+# ties and its tree stage, must fail the clock power check. The rebuild takes
+# a synthesis and a whole layout run, so the fault is planted in release runs
+# only.
+[[fault]]
+patch   = "eco/faults/revc_release_16_layout.patch"
+build   = "make build/revc/flow/6_final_db.odb"
+command = "make revc-clock-power"
+says    = "clock_power: FAIL"
+release = true
 
 # ----------------------------------------------------------------------------
 # Coverage
