@@ -297,6 +297,40 @@ revc-clock-power:
 .PHONY: revc-clock-power
 
 # ----------------------------------------------------------------------------
+# Tree trials: the tree stage on placed layouts, with the SRAM clock advance
+# built as skew by the tree builder and hung on the built tree
+# ----------------------------------------------------------------------------
+# Each placement is NAME=PLACED_ODB:SETTINGS. The trials read the placed
+# databases and write only into their own folders. TREE_TRIAL_EXTRA adds
+# placements, such as that of release 1.6 built at its commit.
+REVC_TREE_TRIAL_DIR := $(REVC_DIR)/tree_trials
+TREE_TRIAL_PLACEMENTS = revb=$(REVB_FLOW_DIR)/3_detail_place.odb:$(REVB_SETTINGS) \
+                        revc=$(REVC_FLOW_DIR)/3_detail_place.odb:$(REVC_SETTINGS) $(TREE_TRIAL_EXTRA)
+TREE_TRIAL_EXTRA    ?=
+
+revc-tree-trials:
+	@status=0; folders=""; \
+	for placement in $(TREE_TRIAL_PLACEMENTS); do \
+	  name=$${placement%%=*}; rest=$${placement#*=}; odb=$${rest%%:*}; settings=$${rest#*:}; \
+	  for trial in skew taps; do \
+	    case $$trial in skew) taps=0;; taps) taps=1;; esac; \
+	    out=$(REVC_TREE_TRIAL_DIR)/$${name}_$$trial; folders="$$folders $$out"; \
+	    $(PYTHON) flow/tree_trial.py --odb $$odb --settings $$settings --set sram_clock_taps=$$taps \
+	      --set sram_clock_advance_ns=0.20 --set sram_clock_tap_reach_um=150.0 --out $$out > /dev/null || { status=1; continue; }; \
+	    dir=$$(cd $$out && pwd); \
+	    $(GRADE_ENV) FLOW_BUILD_DIR=$$dir FLOW_SETTINGS=$$dir/settings.tcl \
+	      FLOW_NETLIST=unused FLOW_SDC=$(abspath $(REVC_SDC)) PNR_THREADS=$(PNR_THREADS) \
+	      CTS_TOOL_ARGS="$(GRADE_CTS_TOOL_ARGS)" \
+	      $(PNR_CMD) -no_splash -log $$out/trial.log $$out/trial.tcl > /dev/null || { echo "$$out: the trial failed"; status=1; continue; }; \
+	    $(PYTHON) flow/clock_tree_report.py $$out/tree.def > $$out/tree.levels || status=1; \
+	  done; \
+	done; \
+	$(PYTHON) flow/tree_trial.py --summary $$folders | tee $(REVC_TREE_TRIAL_DIR)/summary.txt || status=1; \
+	exit $$status
+
+.PHONY: revc-tree-trials
+
+# ----------------------------------------------------------------------------
 # Sign-off of revision C and its own checks
 # ----------------------------------------------------------------------------
 # As make signoff does for each layout, the project's own checks all run even

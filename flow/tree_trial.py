@@ -1,0 +1,115 @@
+#!/usr/bin/env python3
+# ============================================================================
+# tree_trial.py - the tree stage's trunk and tree on a placed layout, as a trial
+# ============================================================================
+"""Writes a script that runs the first part of the tree stage (flow/cts.tcl,
+up to and including the tree and the SRAM clock taps, before any timing
+repair) on a placed layout, with layout settings of the caller's choice,
+and reports the tree. The script is cut from flow/cts.tcl itself, so the
+trial runs the stage's own commands. Nothing is written into the layout's
+folder: the trial's folder holds a link to the placed database, the
+settings, the script and its reports (tree.clock, tree.cells, tree.power,
+tree.def). With --summary FOLDER..., it prints one line for each trial."""
+
+import argparse
+import os
+import re
+import sys
+
+CUT = "report_core_clock $build_dir/4_cts_tree.clock\n"
+
+REPORTS = """
+# ----------------------------------------------------------------------------
+# Trial reports
+# ----------------------------------------------------------------------------
+report_core_clock $build_dir/tree.clock
+set cells [dict create]
+set count 0
+foreach inst [$block getInsts] {
+  if {[string match clkbuf_* [$inst getName]]} {
+    incr count
+    dict incr cells [[$inst getMaster] getName]
+  }
+}
+set stream [open $build_dir/tree.cells w]
+puts $stream "clock tree buffers $count"
+foreach master [lsort [dict keys $cells]] {
+  puts $stream "$master [dict get $cells $master]"
+}
+close $stream
+sta::with_output_to_variable power_text {report_power -corner slow}
+set stream [open $build_dir/tree.power w]
+puts $stream $power_text
+close $stream
+write_def $build_dir/tree.def
+"""
+
+
+def summary(folders):
+    """One line per trial: buffers, the clock group's power, slow-corner spread."""
+    status = 0
+    print(f"{'trial':<28} {'buffers':>8} {'clock_mw':>9} {'internal_mw':>12} {'earliest_ns':>12} {'latest_ns':>10}")
+    for folder in folders:
+        try:
+            cells = open(os.path.join(folder, "tree.cells")).read()
+            power = open(os.path.join(folder, "tree.power")).read()
+            clock = open(os.path.join(folder, "tree.clock")).read()
+            buffers = int(re.search(r"clock tree buffers (\d+)", cells).group(1))
+            group = re.search(r"^Clock\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)", power, re.M)
+            slow = re.search(r"^slow\s+\d+\s+(\S+)\s+(\S+)", clock, re.M)
+            internal, total = float(group.group(1)) * 1e3, float(group.group(4)) * 1e3
+            print(f"{os.path.basename(folder):<28} {buffers:>8} {total:>9.2f} {internal:>12.2f} "
+                  f"{float(slow.group(1)):>12.3f} {float(slow.group(2)):>10.3f}")
+        except (OSError, AttributeError, ValueError) as error:
+            print(f"{os.path.basename(folder):<28} FAIL: no complete reports ({error})")
+            status = 1
+    return status
+
+
+def main():
+    if len(sys.argv) > 1 and sys.argv[1] == "--summary":
+        sys.exit(summary(sys.argv[2:]))
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--odb", required=True, help="placed database (3_detail_place.odb)")
+    parser.add_argument("--settings", required=True, help="layout settings file of the layout")
+    parser.add_argument("--set", action="append", default=[], metavar="NAME=VALUE",
+                        help="a setting that replaces the layout's for the trial")
+    parser.add_argument("--out", required=True, help="folder of the trial")
+    parser.add_argument("--stage", default="flow/cts.tcl", help="the tree stage's script")
+    args = parser.parse_args()
+
+    stage = open(args.stage).read()
+    if stage.count(CUT) != 1:
+        sys.exit(f"tree_trial: {args.stage} does not report the built tree once; the trial cannot be cut from it")
+    if not os.path.isfile(args.odb):
+        sys.exit(f"tree_trial: no placed database {args.odb}")
+    head = stage[:stage.index(CUT)]
+    # The stage finds its neighbours beside itself; the trial script lies elsewhere
+    flow_dir = os.path.dirname(os.path.abspath(args.stage))
+    head = head.replace("[file dirname [info script]]", "{" + flow_dir + "}")
+
+    os.makedirs(args.out, exist_ok=True)
+    link = os.path.join(args.out, "3_detail_place.odb")
+    if os.path.lexists(link):
+        os.remove(link)
+    os.symlink(os.path.abspath(args.odb), link)
+
+    with open(os.path.join(args.out, "settings.tcl"), "w") as stream:
+        stream.write(f"# Trial settings: those of {args.settings}, then the trial's own\n")
+        stream.write(f"source {{{os.path.abspath(args.settings)}}}\n")
+        for item in args.set:
+            name, _, value = item.partition("=")
+            if not name or not value:
+                sys.exit(f"tree_trial: --set {item!r} is not NAME=VALUE")
+            stream.write(f"dict set ::flow_settings {name} {{{value}}}\n")
+
+    with open(os.path.join(args.out, "trial.tcl"), "w") as stream:
+        stream.write(f"# Generated by flow/tree_trial.py from {args.stage}: the tree stage up to its\n")
+        stream.write("# tree and SRAM clock taps, then the trial's reports. Not committed.\n\n")
+        stream.write(head)
+        stream.write(REPORTS)
+    print(f"tree_trial: {os.path.join(args.out, 'trial.tcl')}")
+
+
+if __name__ == "__main__":
+    main()
