@@ -113,8 +113,9 @@ set tree_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 # A speed grade clocks the SRAMs earlier than the registers. Their read paths
 # bind, and their address and data inputs have the time to give. The tree
 # builder realizes the pins' latency as skew when the tool settings ask it to.
-# With the setting sram_clock_taps the pins are hung on the built tree instead
-# (flow/sram_clock_taps.tcl), which costs the rest of the tree nothing.
+# With the setting sram_clock_taps the pins get a tap buffer for each macro
+# on the built tree instead (flow/sram_clock_taps.tcl), which costs the rest
+# of the tree nothing.
 set sram_clock_advance [flow_setting sram_clock_advance_ns 0.0]
 set sram_clock_taps    [flow_setting sram_clock_taps 0]
 if {$sram_clock_advance > 0 && !$sram_clock_taps} {
@@ -140,8 +141,8 @@ read_sdc $::env(FLOW_SDC)
 estimate_parasitics -placement
 if {$sram_clock_advance > 0 && $sram_clock_taps} {
   source $flow_dir/sram_clock_taps.tcl
-  sram_clock_taps $tap_net $sram_clock_advance [flow_setting sram_clock_tap_reach_um 150.0] \
-    $build_dir/4_cts_sram_taps.rpt
+  sram_clock_taps $tap_net $sram_clock_advance [flow_setting sram_clock_tap_reach_um 300.0] $leaf_size \
+    [flow_setting sram_clock_tap_buffer sg13g2_buf_4] $build_dir/4_cts_sram_taps.rpt
 }
 report_core_clock $build_dir/4_cts_tree.clock
 report_corner_timing $build_dir/4_cts_tree.timing

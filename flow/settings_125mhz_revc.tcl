@@ -30,12 +30,13 @@ dict set ::flow_settings reset_tree                1
 dict set ::flow_settings revision_pairs_at_readers 1
 dict set ::flow_settings revision_readers_held     1
 
-# Clock tree: SRAM clock pins ahead of the registers, hung on the built tree
-# within 150 um of each pin rather than built as skew, and leaf clusters
-# driven by drive 2 buffers, for clock power
+# Clock tree: SRAM clock pins ahead of the registers, by a drive 4 tap
+# buffer for each macro on a net of the built tree within 300 um rather than
+# as skew, and leaf clusters driven by drive 2 buffers, for clock power
 dict set ::flow_settings sram_clock_advance_ns     0.20
 dict set ::flow_settings sram_clock_taps           1
-dict set ::flow_settings sram_clock_tap_reach_um   150.0
+dict set ::flow_settings sram_clock_tap_reach_um   300.0
+dict set ::flow_settings sram_clock_tap_buffer     sg13g2_buf_4
 dict set ::flow_settings cts_leaf_buffer           sg13g2_buf_2
 
 # GDS: fill kept clear of the functional setup paths under 1.0 ns
