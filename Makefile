@@ -193,8 +193,8 @@ TEST_LEG_BASE     := grade-place grade-flow-checks grade-early grade-equiv grade
                      spare-bench spare-place spare-flow-checks spare-early spare-equiv spare-check-floorplan
 TEST_LEG_REVB     := revb-mutants revb-frame-count revb-place revb-flow-checks revb-spare-clocks revb-equiv \
                      revb-early revb-check-floorplan revb-check rev2-mutants rev2-frame-count
-TEST_LEG_REVC     := revc-mutants revc-frame-count revc-start-overruns revc-port-reset-check revc-place \
-                     revc-flow-checks revc-spare-clocks revc-equiv revc-early revc-check-floorplan revc-check
+TEST_LEG_REVC     := revc-mutants revc-frame-count revc-start-overruns revc-port-reset-check revc-clock-power-excerpts \
+                     revc-place revc-flow-checks revc-spare-clocks revc-equiv revc-early revc-check-floorplan revc-check
 TEST_LEGS         := function release base revb revc
 
 .PHONY: test test-sources

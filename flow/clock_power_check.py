@@ -19,11 +19,35 @@ def fail(message):
     return 1
 
 
+def write_excerpt(report_path, excerpt_path):
+    report = json.load(open(report_path))
+    power = report.get("checks", {}).get("power")
+    if not isinstance(power, dict):
+        return fail(f"{report_path} holds no power check")
+    excerpt = {
+        "generated": f"by flow/clock_power_check.py --write-excerpt from the power check of a sign-off "
+                     f"report of {report.get('name', 'an unnamed configuration')}",
+        "name": report.get("name"),
+        "checks": {"power": {key: power[key] for key in ("status", "figures", "notes") if key in power}},
+    }
+    with open(excerpt_path, "w") as stream:
+        json.dump(excerpt, stream, indent=1, sort_keys=True)
+        stream.write("\n")
+    print(f"clock_power: wrote {excerpt_path}")
+    return 0
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--report", required=True, help="report.json of a sign-off run that ran the power check")
-    parser.add_argument("--limit-mw", type=float, required=True, help="largest clock power allowed, mW")
+    parser.add_argument("--limit-mw", type=float, help="largest clock power allowed, mW")
+    parser.add_argument("--write-excerpt", metavar="FILE",
+                        help="write the report's power check alone to FILE, for a test that runs without a layout")
     args = parser.parse_args()
+    if args.write_excerpt:
+        return write_excerpt(args.report, args.write_excerpt)
+    if args.limit_mw is None:
+        parser.error("--limit-mw is required")
 
     try:
         with open(args.report) as handle:

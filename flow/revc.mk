@@ -294,7 +294,26 @@ revc-clock-power:
 	fi; \
 	exit $$status
 
-.PHONY: revc-clock-power
+# The same check on the committed excerpts of two sign-off power checks, for
+# a test that needs no layout: revision C's second layout must pass, release
+# 1.6's layout must fail, and the damaged copies must fail.
+REVC_POWER_EXCERPT    := runs/release-1.7-power.json
+REVC_POWER_EXCERPT_16 := runs/release-1.6-power.json
+
+revc-clock-power-excerpts:
+	@status=0; \
+	$(PYTHON) flow/clock_power_check.py --report $(REVC_POWER_EXCERPT) --limit-mw $(REVC_CLOCK_POWER_LIMIT_MW) || status=1; \
+	if $(PYTHON) flow/clock_power_check.py --report $(REVC_POWER_EXCERPT_16) --limit-mw $(REVC_CLOCK_POWER_LIMIT_MW) \
+	     > $(BUILD)/revc_power_16.log 2>&1; then \
+	  echo "revc-clock-power-excerpts: release 1.6's layout passed the check"; status=1; \
+	else \
+	  echo "ok: release 1.6's layout fails: $$(head -1 $(BUILD)/revc_power_16.log)"; \
+	fi; \
+	CLOCK_POWER_REPORT=$(REVC_POWER_EXCERPT) CLOCK_POWER_LIMIT_MW=$(REVC_CLOCK_POWER_LIMIT_MW) PYTHON=$(PYTHON) \
+	  tests/clock_power_check_bad.sh || status=1; \
+	exit $$status
+
+.PHONY: revc-clock-power revc-clock-power-excerpts
 
 # ----------------------------------------------------------------------------
 # Tree trials: the tree stage on placed layouts, with the SRAM clock advance
