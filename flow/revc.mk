@@ -335,7 +335,7 @@ revc-tree-trials:
 	    case $$trial in skew) taps=0;; taps) taps=1;; esac; \
 	    out=$(REVC_TREE_TRIAL_DIR)/$${name}_$$trial; folders="$$folders $$out"; \
 	    $(PYTHON) flow/tree_trial.py --odb $$odb --settings $$settings --set sram_clock_taps=$$taps \
-	      --set sram_clock_advance_ns=0.20 --set sram_clock_tap_reach_um=150.0 --out $$out > /dev/null || { status=1; continue; }; \
+	      --set sram_clock_advance_ns=0.20 --out $$out > /dev/null || { status=1; continue; }; \
 	    dir=$$(cd $$out && pwd); \
 	    $(GRADE_ENV) FLOW_BUILD_DIR=$$dir FLOW_SETTINGS=$$dir/settings.tcl \
 	      FLOW_NETLIST=unused FLOW_SDC=$(abspath $(REVC_SDC)) PNR_THREADS=$(PNR_THREADS) \
