@@ -71,19 +71,19 @@ cachalot_125mhz_revc,bench_arcs_per_cycle,1
 cachalot_125mhz_revc,bench_cycles,43339
 cachalot_125mhz_revc,bench_virus_busy_from_ns,243774
 cachalot_125mhz_revc,bench_virus_busy_to_ns,247723
-cachalot_125mhz_revc,cell_area_um2,1.0047e+06
+cachalot_125mhz_revc,cell_area_um2,970158
 cachalot_125mhz_revc,core_area_um2,4.60978e+06
 cachalot_125mhz_revc,die_area_um2,8.9626e+06
-cachalot_125mhz_revc,excepted_endpoints,9934
+cachalot_125mhz_revc,excepted_endpoints,10126
 cachalot_125mhz_revc,exceptions,21
-cachalot_125mhz_revc,hold_slack_ns,0.059657
+cachalot_125mhz_revc,hold_slack_ns,0.059828
 cachalot_125mhz_revc,max_delays_ns,28
 cachalot_125mhz_revc,period_ns,8
-cachalot_125mhz_revc,power_mw,90.3552
-cachalot_125mhz_revc,setup_slack_ns,0.462537
-cachalot_125mhz_revc,synth_cells,36072
+cachalot_125mhz_revc,power_mw,86.4976
+cachalot_125mhz_revc,setup_slack_ns,0.384206
+cachalot_125mhz_revc,synth_cells,36141
 cachalot_125mhz_revc,timed_endpoints,91452
-cachalot_125mhz_revc,wire_length_um,4.13126e+06
+cachalot_125mhz_revc,wire_length_um,4.0288e+06
 cachalot_125mhz_spare,bench_arcs_per_cycle,1
 cachalot_125mhz_spare,bench_cycles,43339
 cachalot_125mhz_spare,bench_virus_busy_from_ns,243774
