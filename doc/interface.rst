@@ -270,6 +270,9 @@ Revision  ID          Release   Part
 0x02      0xCA0C0002  1.4       revision 0x02 of the 125 MHz base, by metal alone
 0x10      0xCA0C0010  1.5       revision B, the first all-layer revision
 0x20      0xCA0C0020  1.6       revision C, the second all-layer revision
+0x30      0xCA0C0030  1.7       revision C's second layout, the third all-layer
+                                revision: revision C's logic with a lighter
+                                core clock tree
 ========  ==========  ========  ==================================================
 
 Counters and status

@@ -1,5 +1,5 @@
 .. ============================================================================
-.. release_history.rst - releases 1.0 to 1.5 of Cachalot-WFST
+.. release_history.rst - releases 1.0 to 1.6 of Cachalot-WFST
 .. ============================================================================
 
 =============================
@@ -9,14 +9,47 @@ Cachalot-WFST Release History
 .. sectnum::
    :suffix: .
 
-Releases 1.0 to 1.5
+Releases 1.0 to 1.6
 ===================
 
 Releases 1.0 and 1.1 run the core at 115 MHz. Release 1.2 adds a speed grade
 at 125 MHz, release 1.3 a spare-cell base of that grade, release 1.4 the
-base's revision 0x02 and release 1.5 revision B, with about 33,700 to 34,200 logic cells and eleven SRAM
-macros inside an 83-pad ring. The errata of releases 1.0 to 1.3 and their host
-workarounds are in the Cachalot-WFST Integration Notes, section Errata.
+base's revision 0x02, release 1.5 revision B and release 1.6 revision C,
+with about 33,700 to 34,200 logic cells and eleven SRAM macros inside an
+83-pad ring. The errata of releases 1.0 to 1.6 and their host workarounds
+are in the Cachalot-WFST Integration Notes, section Errata.
+
+Release 1.6
+-----------
+
+Release 1.6 is commit ``9d7498b``, which adds the records of its release run
+to the build commit ``d9d61ac``, with the record of its ``--record`` run,
+``6715ae7``, and the update of ``tb/pending``, ``fb121e6``, in between.
+Revision C is the second all-layer revision of the 125 MHz part, laid out
+afresh from revision B's RTL with two fixes (the event counters clear when
+the core takes START; a port soft reset reaches the core-side FIFO logic at
+a ``core_clk`` edge) and scan-mode constraints that time ``rst_n``'s
+removal, with ``ID`` 0xCA0C0020. From a clean checkout, ``make revc-signoff
+SIGNOFF_FLAGS=--record`` rebuilt revision C and its sign-off ended
+**SIGNOFF PASS**, with every own check passing, in 67 minutes (run
+release-1.6, ``runs/release-1.6.rst``); ``--release`` passed at
+``fb121e6`` (31 checks, faults 9 of 9). ``make signoff`` of all seven
+layouts and ``make handoff`` were not run for it.
+
+Its figures in run release-1.6: worst setup +0.463 ns (func, mbist) and
++2.602 ns (shift, capture), worst hold +0.060 ns; ``rst_n`` removal
++1.250 ns at sign-off; core_clk insertion and skew 3.35 ns and 0.45 ns slow,
+1.48 ns and 0.19 ns fast over 7,993 pins; virus power 90.4 mW; IR drop VDD
+0.80%, VSS 0.65%; 34,014 logic cells and 2,236 spare cells (3.39% of the
+final logic); nearest spare of each kind within 96.3 um and a second within
+198.1 um; 98.4% of lines and 97.4% of branches, 30 of 30 and 18 of 20
+mutants. The kit's extra DRC rules gave 0 markers (run extra-drc-16), and
+every endpoint stayed at or above zero with the drawn fill (run
+fill-timing-06). Its clock power, 14.08 mW over the virus window, missed the
+Specification's target of 12.75 mW: the tree builder built the SRAM clock
+pins' 0.20 ns advance as skew by delaying the rest of the tree, with 3,540
+core_clk buffers in up to 24 levels (run revc-03). Release 1.7, revision
+C's second layout, mends that.
 
 Release 1.5
 -----------
@@ -300,7 +333,9 @@ over the macros and the metal fill in a lighter tone, and on the base each
 spare group as a yellow box. The fourth picture is revision 0x02 of the base
 from run release-1.4, with its 16 used spare cells as yellow boxes
 (``doc/images/layout_rev2_detail.png`` shows them around the register ring).
-The top metals' fill is left out of the pictures.
+The fifth picture is revision C's first layout, from run release-1.6, with
+its spare groups as yellow boxes. The top metals' fill is left out of the
+pictures.
 
 .. image:: images/layout.png
    :width: 300
@@ -317,6 +352,10 @@ The top metals' fill is left out of the pictures.
 .. image:: images/layout_rev2.png
    :width: 300
    :alt: routed and filled layout of revision 0x02 with its used spare cells marked
+
+.. image:: images/layout_revc_16.png
+   :width: 300
+   :alt: routed and filled layout of revision C's first layout with its spare groups marked
 
 Known weaknesses of releases 1.0 to 1.4
 =======================================

@@ -904,7 +904,8 @@ Revision ties
 -------------
 
 The low byte of ``ID`` is the revision number, 0x01 on release 1.3, 0x02
-on revision 0x02 of release 1.4, 0x10 on revision B and 0x20 on revision C. Each of
+on revision 0x02 of release 1.4, 0x10 on revision B, 0x20 on revision C and
+0x30 on revision C's second layout. Each of
 its eight bits comes from a pair of a tie-high and a tie-low cell, both kept,
 and the bit's net is on the cell that gives 0x01. The layout places the eight
 pairs side by side in a block of two rows near the logic that reads them and
@@ -1190,7 +1191,10 @@ Revision C
 Revision C is the second all-layer revision of the 125 MHz part, with the
 revision number 0x20. It is laid out afresh from the synthesis of revision
 B's RTL with two fixes, and keeps revision B's layout settings and spare
-scheme. The fixes are listed in the following table.
+scheme. The fixes are listed in the following table. Revision C's second
+layout, the third all-layer revision with the revision number 0x30, has
+the same logic and builds the SRAM clock pins' advance on the built clock
+tree (section Clock trees).
 
 ======================  ==============================================================
 Part                    Revision C
@@ -1214,8 +1218,14 @@ The core clock enters at the south-west corner, far from most of its loads. A
 trunk of large buffers on Metal4 and Metal5, routed at double width and double
 spacing, carries it along channel C and up the spine to the centre of channel
 B, where the tree is built. The SRAM clock pins join the register tree, not a
-separate tree. The budget from the ``core_clk`` pad at the slow corner is split
-as in the following table.
+separate tree. In the 125 MHz part they are clocked about 0.2 ns ahead of the
+registers. Revision C's second layout builds the tree with the SRAM pins as
+plain sinks and then gives each macro's clock pins a buffer of their own,
+whose input joins a net of the tree within 300 um that is under the fanout
+limit, chosen and then measured so that the pins come nearest the
+registers' median arrival less 0.2 ns. The advance then costs eleven
+buffers and no delay in the rest of the tree. The budget from the
+``core_clk`` pad at the slow corner is split as in the following table.
 
 ========================================  =========
 Part                                      Budget
