@@ -121,7 +121,7 @@ cause inside the tree builder was not found, and no layout was tried to
 mend it. The sign-off holds no limit on clock power, and the insertion
 delay stays within the 3.5 ns budget.
 
-.. image:: ../doc/images/layout_revc.png
+.. image:: ../doc/images/layout_revc_16.png
    :width: 400
    :alt: revision C with its spare groups and gates marked
 
