@@ -81,11 +81,13 @@ command = "make revc-reset-removal"
 says    = "reset_removal: FAIL"
 
 # Release 1.6's layout of revision C, rebuilt in the copy from its revision
-# ties and its tree stage, must fail the clock power check. The rebuild takes
-# a synthesis and a whole layout run, so the fault is planted in release runs
-# only.
+# ties and its tree stage, must fail the clock power check, which passes on
+# the copy of the second layout that the files named under needs make up.
+# The rebuild takes a synthesis and a whole layout run, so the fault is
+# planted in release runs only.
 [[fault]]
 patch   = "eco/faults/revc_release_16_layout.patch"
+needs   = ["build/revc/synth/cachalot_chip.v", "build/revc/flow/6_final_db.odb", "build/revc/flow/cachalot_chip.gds"]
 build   = "make build/revc/flow/6_final_db.odb"
 command = "make revc-clock-power"
 says    = "clock_power: FAIL"
