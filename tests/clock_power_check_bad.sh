@@ -51,7 +51,9 @@ expect_fail() {
     echo "FAIL: $name failed for another reason: $(head -1 "$work/$name.log")"
     status=1
   else
-    echo "ok: $name: $(head -1 "$work/$name.log")"
+    # The check's own verdict stays out of these lines, so that a caller
+    # can tell a failing check from a damaged copy that was caught
+    echo "ok: $name caught: $(head -1 "$work/$name.log" | sed 's/^clock_power: FAIL: //')"
   fi
 }
 
@@ -72,7 +74,7 @@ if check "$work/missing.json" > "$work/missing.log" 2>&1; then
   echo "FAIL: a missing report passed the check"
   status=1
 else
-  echo "ok: missing report: $(head -1 "$work/missing.log")"
+  echo "ok: missing report caught: $(head -1 "$work/missing.log" | sed 's/^clock_power: FAIL: //')"
 fi
 
 exit $status
