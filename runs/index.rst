@@ -12,7 +12,7 @@ its check ``record``, for all seven configurations (the rows of 1.0, 1.1
 and the grade as run release-1.2 wrote them, those of the base as run
 release-1.3 wrote them, those of rev2 as run release-1.4 wrote them, those
 of revision B as run release-1.5 wrote them, and those of revision C as run
-release-1.6 wrote them).
+release-1.7 wrote them for its second layout).
 
 .. list-table::
    :header-rows: 1
@@ -500,6 +500,49 @@ release-1.6 wrote them).
    * - extra-drc-16
      - fb121e6
      - the kit's extra DRC rules on revision C's GDS, 79 min
+     - -
+     - -
+     - -
+     - -
+     - 0
+     - -
+   * - revc-03
+     - 03c5dcf to 43083b3
+     - the tree stage's SRAM clock advance built as skew against tap
+       buffers on the built tree, on three placements; the first taps
+       broke the fanout limit; release 1.6's layout rebuilt as the clock
+       power check's fault
+     - +0.322 (first taps, sign-off slack only)
+     - 0
+     - +0.068
+     - -
+     - -
+     - clock group 14.6 to 14.9 mW with taps, 15.9 to 18.8 as skew
+       (tree-stage estimate)
+   * - release-1.7
+     - 19d7121 (record 5f18326, pending d2ba44a, --release 37844d5)
+     - clean make revc-signoff of revision C's second layout, SIGNOFF PASS
+       with every own check, 63 min, peak 26.21 GB; revision C --release,
+       faults 10 of 10
+     - +0.384 (8.0 ns)
+     - 0
+     - +0.060
+     - -
+     - 0
+     - clock power 10.42 mW, within the 12.75 mW target
+   * - fill-timing-07
+     - 19d7121
+     - drawn fill on every endpoint of revision C's second layout, every
+       mode at both corners
+     - +0.343 (func, drawn fill)
+     - -
+     - +0.100 (fast, drawn fill)
+     - -
+     - -
+     - 171.2 pF of fill on 51,735 nets
+   * - extra-drc-17
+     - 19d7121
+     - the kit's extra DRC rules on the second layout's GDS, 64 min
      - -
      - -
      - -
